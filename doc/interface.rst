@@ -1,0 +1,295 @@
+Frascati-RLC interface
+======================
+
+The endpoint `rlc_top` is a read-only cache for lines of a peer accelerator's
+memory. Two on-chip clients send line reads, the link carries misses out and
+fills and invalidations in, and a register ring gives access to configuration
+and error status. Every port is registered at the top, and every data transfer
+is a one-cycle pulse of its valid signal on a rising edge of its clock. Flow
+control is by credits, so no port has a ready signal.
+
+Everything in this document is seen at the ports of `rlc_top`. You can verify
+the endpoint from it without reading the RTL.
+
+Parameters
+----------
+
+============================  =======  ===========================================
+Name                          Value    Meaning
+============================  =======  ===========================================
+``PENDING_FILLS``             32       pending fills per bank (range 24 to 32)
+``ENTRY_BITS``                5        ``$clog2(PENDING_FILLS)``
+``FILL_ID_BITS``              7        bank (2 bits) and entry
+``CLIENT_CREDITS``            8        request credits granted to each client
+``INV_CREDITS``               8        invalidation credits granted to the link
+``SCAN_CHAINS``               96       scan chains at the top's ports
+``RING_NODE``                 0        node number of the endpoint on the ring
+============================  =======  ===========================================
+
+Ports
+-----
+
+All ports but the ring and `ring_clk` belong to the `core_clk` domain. Inputs
+are sampled on the rising edge, outputs change after it.
+
+===========================  ====  =====  ============================================
+Port                         Dir   Width  Meaning
+===========================  ====  =====  ============================================
+``core_clk``                 in    1      core clock, 1.0 GHz
+``core_rst_n``               in    1      core reset, asserted low
+``ring_clk``                 in    1      ring clock, 100 MHz, asynchronous
+``ring_rst_n``               in    1      ring reset, asserted low
+``clientN_req_valid``        in    1      request transfer (N is 0 or 1)
+``clientN_req_data``         in    64     request, see `Request`_
+``clientN_req_credit``       out   1      one request credit returned
+``clientN_rsp_valid``        out   1      response transfer
+``clientN_rsp_tag``          out   16     the request's tag
+``clientN_rsp_data``         out   512    the 64-byte line, byte 0 in bits 7:0
+``clientN_rsp_credit``       in    1      one response credit granted
+``link_miss_valid``          out   1      miss request transfer
+``link_miss_data``           out   64     miss request, see `Miss request`_
+``link_miss_credit``         in    1      one miss credit granted
+``link_fill_valid``          in    1      fill transfer
+``link_fill_id``             in    7      fill id of the miss it answers
+``link_fill_data``           in    512    the line
+``link_inv_valid``           in    1      invalidation transfer
+``link_inv_data``            in    48     invalidation, see `Invalidation`_
+``link_inv_credit``          out   1      one invalidation credit returned
+``link_ack_valid``           out   1      acknowledge transfer
+``link_ack_id``              out   9      the invalidation's id
+``ring_in_valid``            in    1      ring frame in (``ring_clk``)
+``ring_in_data``             in    48     ring frame, see `Register ring`_
+``ring_out_valid``           out   1      ring frame out (``ring_clk``)
+``ring_out_data``            out   48     ring frame
+``scan_en``                  in    1      scan shift enable
+``scan_in``                  in    96     scan chain inputs
+``scan_out``                 out   96     scan chain outputs
+===========================  ====  =====  ============================================
+
+Addresses
+---------
+
+A line address is bits 44:6 of the peer's byte address (39 bits). A bank owns
+the lines whose bank number is ``b``:
+
+.. code-block:: text
+
+   b[0] = XOR of line[0], line[2], line[4], ..., line[38]
+   b[1] = XOR of line[1], line[3], line[5], ..., line[37]
+
+Within a bank the set index is ``line[6:0]`` and the tag is ``line[38:7]``.
+Each bank has 128 sets of four ways.
+
+Formats
+-------
+
+Request
+~~~~~~~
+
+=======  =====  ===================================
+Bits     Field  Meaning
+=======  =====  ===================================
+38:0     line   line address
+54:39    tag    returned with the response
+63:55    --     reserved, ignored
+=======  =====  ===================================
+
+Miss request
+~~~~~~~~~~~~
+
+=======  =====  ===================================
+Bits     Field  Meaning
+=======  =====  ===================================
+38:0     line   line address
+45:39    id     fill id: bank in 45:44, entry in 43:39
+63:46    --     zero
+=======  =====  ===================================
+
+Invalidation
+~~~~~~~~~~~~
+
+=======  =====  ===================================
+Bits     Field  Meaning
+=======  =====  ===================================
+38:0     line   line address
+47:39    id     returned with the acknowledge
+=======  =====  ===================================
+
+Credits
+-------
+
+Every credit counter starts at zero. A credit is one cycle of the credit
+signal high, and one transfer may be sent for each credit held.
+
+=============================  ============  ===============================================
+Credit                         Granted by    Returned when
+=============================  ============  ===============================================
+``clientN_req_credit``         endpoint      the request leaves the client's input FIFO
+``clientN_rsp_credit``         client        the client has taken a response
+``link_miss_credit``           link          the link has taken a miss request
+``link_inv_credit``            endpoint      the invalidation's acknowledge is sent
+=============================  ============  ===============================================
+
+After a core reset the endpoint grants ``CLIENT_CREDITS`` request credits to
+each client and ``INV_CREDITS`` invalidation credits to the link, one a cycle,
+starting no earlier than 8 and no later than 40 cycles after the first rising
+edge of ``core_clk`` at which ``core_rst_n`` is high. A partner may grant its
+own credits (response and miss credits) from cycle 16 after that edge. A credit
+pulse that arrives earlier may be lost, and a partner that sends a transfer
+without a credit breaks the protocol.
+
+The fill port has no flow control, because a landing-buffer slot is held for
+every pending fill. The acknowledge port has none either, because the link
+takes one acknowledge a cycle.
+
+Operation
+---------
+
+Lookup
+~~~~~~
+
+A request is accepted when it is registered at the client port. Its bank looks
+the line up:
+
+* A hit returns the line on the requesting client's response port. On an idle
+  endpoint this takes at most 10 cycles from acceptance.
+* A miss whose line has a pending fill that is not marked by an invalidation
+  and not yet installed merges onto that fill and is answered with its line.
+* Any other miss allocates a pending fill and sends one miss request on the
+  link. The id names the bank and entry. The fill answers the request, and is
+  installed in the cache unless an invalidation or a flush marked it first.
+
+A response carries the request's tag and the line. Responses to one client may
+come in any order, and the client matches them by tag. The tag is not checked
+for uniqueness.
+
+Each bank takes one operation a cycle. The endpoint can return two lines a
+cycle (one to each client) and install one fill a cycle.
+
+Fill
+~~~~
+
+A fill is written into its landing-buffer slot and later installed in its bank.
+A fill whose slot has no miss outstanding (never sent, or already filled) is
+dropped, and the error register records it. A fill that is accepted is always
+delivered, so the link sends exactly one fill for each miss request. The delay
+between a miss request and its fill is free.
+
+Invalidation
+~~~~~~~~~~~~
+
+An invalidation removes its line. In one bank cycle it clears the line if it is
+resident and marks every pending fill of the line, then it is acknowledged. A
+marked fill still answers the requests merged onto it, because they were
+accepted before the invalidation, and is not installed. Once the acknowledge is
+sent, no lookup that reaches its bank's tag stage afterwards returns the old
+line, and no fill that was pending at the invalidation installs it. An
+invalidation of a line that is neither resident nor pending is acknowledged all
+the same.
+
+Acknowledges come in any order between banks, and in order within a bank.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===================================================
+Case                                           Outcome
+=============================================  ===================================================
+Two clients, one line, same cycle              Order is free. Both get the line. If it misses,
+                                               one miss request is sent and the other merges.
+Two requests of one client to one line         Both are answered, in any order.
+A lookup and an invalidation of one line       Order is free between the two ports. A lookup
+                                               accepted after the acknowledge was sent misses and
+                                               sends a new miss request.
+An invalidation and a pending fill             The fill answers its merged requests and is not
+                                               installed.
+A lookup and a marked pending fill             The lookup does not merge. It allocates a new
+                                               pending fill and sends a new miss request.
+A lookup and a fill being installed            The lookup either hits the installed line or
+                                               merges onto the fill. It never sends a second
+                                               miss request for the line.
+A fill for a slot with no miss outstanding     Dropped, counted in ``ERROR``.
+Two banks answering one client                 Order is free.
+A flush and a lookup                           A lookup that reaches its tag stage after the flush
+                                               misses. Earlier ones may hit.
+=============================================  ===================================================
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk``. Each cycle with ``ring_in_valid`` high carries
+one frame.
+
+=======  =====  ===========================================
+Bits     Field  Meaning
+=======  =====  ===========================================
+31:0     data   write data, read data, or zero
+39:32    addr   register address
+45:40    node   ring node
+47:46    cmd    0 read, 1 write, 2 response, 3 error
+=======  =====  ===========================================
+
+A frame whose node is not ``RING_NODE``, and every response and error frame,
+is passed on unchanged one ring cycle later. A read or write frame for this
+node is taken and its slot leaves empty. When the access has been done in the
+core clock domain, the endpoint sends a response frame (cmd 2) with the same
+node and address and, for a read, the register value, or for a write, the
+data written. It sends it in the first cycle in which it has no frame to pass
+on. It sends an error frame (cmd 3) in place of the response if the address is
+not a register or if the core clock domain was in reset during the access.
+
+Only one access is held at a time. A read or write frame for this node that
+arrives while one is held is passed on at once as an error frame, in its own
+slot.
+
+Registers
+~~~~~~~~~
+
+=======  ============  =====  ========================================================
+Addr     Name          Kind   Content
+=======  ============  =====  ========================================================
+0x00     ``ID``        RO     0x524C4301
+0x01     ``CONTROL``   WO     bit 0: write 1 to flush every bank; reads as 0
+0x02     ``ERROR``     RW1C   bit 0: a fill was dropped (write 1 to clear bit 0
+                              and the count); bits 15:8: count of dropped fills,
+                              saturating at 255; bits 22:16: fill id of the last one
+0x03     ``SCRATCH``   RW     32 bits, for ring tests
+=======  ============  =====  ========================================================
+
+A flush clears every resident line and marks every pending fill, as an
+invalidation of all lines does. It has no acknowledge.
+
+Resets
+------
+
+========================  ==========================================================
+Reset                     Effect
+========================  ==========================================================
+``core_rst_n`` alone      Clears all cache and pending state, the landing buffer's
+                          slots, every queue, every credit count and the ``ERROR``,
+                          ``CONTROL`` and ``SCRATCH`` registers. Transfers in flight
+                          are discarded on both sides, the fill port is ignored, and
+                          no credit is granted until the reset ends. After it the
+                          cache is empty, so an invalidation is acknowledged at
+                          once.
+``ring_rst_n`` alone      Clears the ring slave and both halves of the ring
+                          handshake. The registers keep their values. An access in
+                          progress is lost and gets no response.
+========================  ==========================================================
+
+The core reset's partners (both clients' fabric stops and the link layer) are
+reset with it. A ring access that meets a core reset is answered with an error
+frame. Each reset is asserted asynchronously, and the endpoint leaves it on a
+rising edge of its own clock, two to three cycles after the pin rises plus the
+fixed reset stages.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
+``scan_in[i]`` shifts through chain ``i`` to ``scan_out[i]``. Chains 0 to 31
+hold the top's own flip-flops, and chains 32 to 95 hold those of the four banks
+(16 a bank, bank 0 first). A chain holds at most 700 flip-flops and stays in one
+clock domain. In functional mode ``scan_en`` is low and ``scan_in`` is ignored.

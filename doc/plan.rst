@@ -1,0 +1,252 @@
+Frascati-RLC plan
+=================
+
+Frascati-RLC is the remote-line cache of one scale-up endpoint of an AI
+accelerator. Two on-chip clients send line reads for a peer accelerator's
+memory, four address-interleaved banks look the line up, a hit returns the
+64-byte line, and a miss sends one request on the link. The fill comes back
+into a landing buffer, is installed in its bank and answers every read that
+merged onto it. The peer's home node sends invalidations, and the endpoint
+acknowledges each one once the line can no longer be returned from the cache
+or installed by a fill in flight. The cache is read-only, so no line is ever
+dirty and an eviction is silent.
+
+The design is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, with 5% OCV). It
+has two levels: the bank partition `rlc_bank`, hardened once and placed four
+times (`u_bank_0` to `u_bank_3`), and the top `rlc_top`. What is seen at the
+ports is in :doc:`interface`.
+
+Clocks, resets and modes
+------------------------
+
+=============  =======  =====================================================
+Clock          Period   Domain
+=============  =======  =====================================================
+``core_clk``   1.0 ns   everything but the ring slave
+``ring_clk``   10 ns    ring slave and its half of the handshake, asynchronous
+=============  =======  =====================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+with ``scan_en`` high. Uncertainty is 30 ps for setup and 8 ps for hold in both
+modes.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (`rlc_reset_sync`) in its own domain. Every other register is
+reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset, and every clock gate's enable includes the reset.
+
+The core reset leaves the synchronizer and passes through a chain of four
+reset registers (`rlc_reset_pipe`) before it reaches any logic, so that the
+whole endpoint leaves reset on one edge:
+
+=====  ==================================  ==================================
+Stage  Top's own logic                     Banks
+=====  ==================================  ==================================
+1      top reset register                  top reset register
+2      top reset register                  spine register at the bank
+3      top reset register                  bank input register
+4      top reset register, then logic      bank reset register, then logic
+=====  ==================================  ==================================
+
+The core half of the ring handshake is reset by the ring reset taken through a
+synchronizer in the core clock domain, not by the core reset, and answers an
+access that meets a core reset with an error.
+
+Bank partition
+--------------
+
+Ports
+~~~~~
+
+Every input goes to a register next to its pin and every output comes from
+one. The credit signals are one-cycle pulses.
+
+============================  ====  =====  ==========================================
+Port                          Dir   Width  Meaning
+============================  ====  =====  ==========================================
+``core_clk``                  in    1      core clock
+``core_rst_n``                in    1      synchronous reset from the top, active low
+``scan_en``                   in    1      scan shift enable
+``scan_in``, ``scan_out``     in    16     bank scan chains
+``req_valid``                 in    1      lookup request
+``req_client``                in    1      client number
+``req_tag``                   in    16     client's request tag
+``req_line``                  in    39     line address
+``req_credit``                out   1      one request credit to the top's bank queue
+``inv_valid``                 in    1      invalidation
+``inv_line``                  in    39     line address
+``inv_id``                    in    9      invalidation id
+``inv_credit``                out   1      one invalidation credit to the top
+``miss_valid``                out   1      miss request
+``miss_line``                 out   39     line address
+``miss_entry``                out   5      pending-fill entry
+``miss_credit``               in    1      one credit of the top's miss queue
+``fill_notice_valid``         in    1      a line for ``fill_notice_entry`` comes
+                                           on the fill bus exactly 2 cycles later
+``fill_notice_entry``         in    5      pending-fill entry
+``fill_valid``                in    1      the fill bus carries this bank's line
+``fill_data``                 in    512    the fill bus
+``fill_credit``               out   1      one fill line register freed
+``rsp_valid``                 out   1      response line
+``rsp_client``                out   1      client number
+``rsp_tag``                   out   16     client's request tag
+``rsp_data``                  out   512    the line
+``rsp_credit``                in    1      one line pool slot freed in the crossbar
+``ack_valid``                 out   1      invalidation done
+``ack_id``                    out   9      invalidation id
+``flush``                     in    1      clear every line, mark every pending fill
+============================  ====  =====  ==========================================
+
+The credits that the bank grants (request, invalidation, fill) start at zero
+in the top and are granted by the bank, one a cycle, once it leaves reset.
+Those that the top grants (miss, response) are granted by the top in the same
+way.
+
+============================  =========  ==================================
+Credit                        Count      Held by
+============================  =========  ==================================
+request                       up to 8    top's bank request queue
+invalidation                  4          top's invalidation router
+fill                          4          landing-buffer read scheduler
+miss                          2          bank
+response                      6          bank
+============================  =========  ==================================
+
+Units
+~~~~~
+
+=======================  =================================================================
+Unit                     Content
+=======================  =================================================================
+Request buffer           8 requests, FIFO, written from the input register
+Invalidation buffer      4 invalidations, FIFO
+Issue                    one operation a cycle, by fixed priority: install, answer,
+                         invalidation, lookup
+Tag pipeline             tags in two ``fakeram7_128x64`` (ways 0 and 1, ways 2 and 3),
+                         valid bits (512) and tree pseudo-LRU bits (3 a set) in flops
+Pending-fill tracker     ``PENDING_FILLS`` entries in flops: line, victim way, partner
+                         tag, first target, state; the one-cycle match of an address
+                         against every entry
+Target store             merged targets in one ``fakeram7_128x64``, one a row, as
+                         per-entry lists with a free list of rows
+Invalidation handler     clears a resident line's valid bit, marks matching entries,
+                         sends the acknowledge
+Data path                eight ``fakeram_256x128`` in two groups of four (ways 0 and 1,
+                         ways 2 and 3), four fill line registers, response register
+Miss sender              one unsent miss a cycle, while a miss credit is held
+=======================  =================================================================
+
+Pipeline
+~~~~~~~~
+
+An operation goes through three stages after the cycle in which it is issued.
+Cycle numbers count from the issue cycle ``T``.
+
+========  =========================================================================
+Cycle     Work
+========  =========================================================================
+T         Issue picks the operation and drives the tag SRAM address. A lookup
+          or an answer reserves a response credit. An install writes its tag word
+          (new tag and partner tag) and sets its valid bit, unless its entry is
+          marked or the invalidation now in C matches it.
+C         Tag SRAM data out. A lookup or invalidation compares the four tags with
+          the valid bits and matches its line against every entry. A lookup then
+          hits (data SRAM read, pseudo-LRU touch), merges (target written to the
+          target store) or allocates (entry, victim way, partner tag, miss). An
+          invalidation clears the valid bit, marks every matching entry and sends
+          its acknowledge. An install writes its data group. An answer reads the
+          entry's next target.
+D         Data SRAM or fill line register out, into the response register.
+          An answer frees its target row, and its entry and fill line register
+          after the last target.
+========  =========================================================================
+
+A hit request is in the bank input register in cycle 3 of the endpoint's
+latency table, is issued from there in the same cycle, and leaves the response
+register in cycle 6.
+
+Entries
+~~~~~~~
+
+An entry is *live* from its allocation until its last target is answered. It
+is *marked* by an invalidation or flush that matches it, and *installed* once
+its install has written the tag word. A lookup merges only onto a live entry
+that is neither marked nor installed. A tag hit takes priority over a match.
+
+==========================  =========================================================
+Rule                        Reason
+==========================  =========================================================
+The victim way is chosen    So that an install is one tag SRAM write. It is the first
+at allocation               invalid way, else the pseudo-LRU way, and the allocation
+                            touches it.
+Partner tags are refreshed  When an install writes a tag word, each live entry whose
+                            victim is the other way of that word takes the new tag. An
+                            allocation in C also takes the tag of an install in T to
+                            the same word.
+Install writes at T         The only tag SRAM write. The data write follows at C, the
+                            stage where lookups read, so a lookup in C of the old line
+                            still reads the old data.
+Invalidation in C cancels   A match of the invalidation in C with the install in T
+the install in T            cancels the tag write, the valid bit and the data write.
+Merge only before install   After the install, lookups see the tag. A lookup that
+                            matches an installed entry but misses the tags (the line
+                            was evicted or invalidated) allocates a new entry.
+Answers in a row            An answer that reads the target store blocks the next one
+                            of the same entry for one cycle.
+==========================  =========================================================
+
+Credits and reservations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank grants a request credit only while the request buffer, the free
+entries and the free target rows each exceed the credits outstanding, which
+are the requests granted and not yet decided at C. A hit gives back its
+reservation at C, a merge takes one target row and an allocation takes one
+entry, so a request that reaches the bank always completes, with no replay
+path.
+
+Top
+---
+
+========================  ===========================================================
+Unit                      Content
+========================  ===========================================================
+Client interface          port registers, an input FIFO of ``CLIENT_CREDITS`` for
+                          each client, the bank hash
+Bank request queues       one for each bank, 8 deep, two writes and one read a cycle,
+                          sending while it holds bank request credits
+Response crossbar         a line pool of 6 lines for each bank, read in age order for
+                          each client, one line a cycle to each client, in four
+                          128-bit slices
+Link interface            miss queues and a 4-to-1 miss arbiter, invalidation router
+                          with per-bank queues, acknowledge merge, expected-fill bits
+Fill landing buffer       eight ``fakeregfile_128x64`` side by side (512 bits), one
+                          row for each fill id, and the read scheduler
+Ring slave                ring frames in ``ring_clk``, request and acknowledge
+                          handshake with the core-domain registers
+========================  ===========================================================
+
+The read scheduler keeps a queue of arrived fills for each bank, picks one
+bank a cycle in turn among those with a queued fill and a fill credit, sends
+the notice and reads the row, and drives the line on the fill bus so that it
+reaches the bank's input register two cycles after the notice.
+
+Registers midway along the spine cut the east pair's responses and the west
+pair's fill bus and notices. They add one cycle of hit latency for the east
+pair.
+
+Memories
+--------
+
+=======================  =============  ================  =========================
+Macro                    Count          Where             Wrapper
+=======================  =============  ================  =========================
+``fakeram_256x128``      8 per bank     data              `rlc_sram_256x128`
+``fakeram7_128x64``      3 per bank     tags, targets     `rlc_sram_128x64`
+``fakeregfile_128x64``   8 at the top   landing buffer    `rlc_regfile_128x64`
+=======================  =============  ================  =========================
+
+That is 52 SRAMs. The kit ships no model that matches the pins of the 128x64
+SRAM and the register file, so the project has its own (`tb/models`). The SRAM
+Liberty views are single typical views, so timing through them is an estimate
+and takes the 10% derate.

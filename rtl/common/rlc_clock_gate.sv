@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module rlc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Use drive 2, since the kit update bans drive 1 clock gates
+  ICGx2_ASAP7_75t_R u_gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
