@@ -250,3 +250,101 @@ That is 52 SRAMs. The kit ships no model that matches the pins of the 128x64
 SRAM and the register file, so the project has its own (`tb/models`). The SRAM
 Liberty views are single typical views, so timing through them is an estimate
 and takes the 10% derate.
+
+Hit latency
+-----------
+
+=====  ==================================================
+Cycle  Stage
+=====  ==================================================
+0      request registered at the client port (acceptance)
+1      input FIFO bypass, hash and route register
+2      send register of the bank request queue
+3      bank input register, issue, tag SRAM read
+4      tag compare and pending-fill match
+5      data SRAM read out
+6      bank response register
+7      crossbar line pool
+8      client response register
+=====  ==================================================
+
+The east pair's responses pass one midway register, so a hit takes 8 cycles
+through a west bank and 9 through an east bank, against the limit of 10.
+
+Top floorplan
+-------------
+
+The die is a rectangle with a horizontal spine from the client edge (west) to
+the link edge (east). The banks sit north and south of the spine as mirrored
+pairs: `u_bank_0` north-west (R0), `u_bank_1` south-west (MX), `u_bank_2`
+north-east (R0) and `u_bank_3` south-east (MX), each with its port edge on the
+spine. The client interface, the request queues' hashing, the crossbar
+arbiters and the ring slave are at the west end. The crossbar's four 128-bit
+slices and their line pools sit under the matching slices of the west pair.
+The link interface and the landing buffer are at the east end.
+
+The busiest cut is the channel between the west and east pairs. The wires that
+cross it are:
+
+=====================================  =====
+Bus                                    Wires
+=====================================  =====
+responses of the east pair (2 x 530)   1,060
+fill bus to the west pair              512
+requests to the east pair (2 x 57)     114
+invalidations (2 x 49)                 98
+miss requests (2 x 45)                 90
+notices, fill valid, acknowledges      34
+credits, flush, reset                  14
+bank scan chains (2 x 33)              66
+Total                                  1,988
+=====================================  =====
+
+M4 and M6 run along the spine (horizontal in ASAP7), with pitches of 48 nm and
+64 nm. After the supply via stacks about 60% of the tracks are usable. The
+responses on M4 need 1,060 x 0.048 / 0.6 = 85 um, and the fill bus on M6 needs
+512 x 0.064 / 0.6 = 55 um, which leaves 30 um of M6 (280 tracks) and the M3,
+M5 and M7 jogs for the 414 narrow wires. The spine is therefore 100 um high.
+
+With a bank of 268 um by 134 um (its port edge is the long edge), the die is
+2 x 268 + 10 = 546 um wide and 2 x 134 + 100 = 368 um high. The channel
+between the pairs is 10 um wide, within the limit of 12 um, and the banks
+touch the die's north, south, west and east edges with no gap.
+
+Power grid
+----------
+
+=====  ======================================================  =============
+Level  Layers                                                  IR-drop share
+=====  ======================================================  =============
+Bank   M1 and M2 rails, M5 straps, M6 pads off the reserved    0.5%
+       tracks as supply pins
+Top    M1 and M2 rails in the spine, M7 straps landing on the  2.0%
+       bank pads, M8 and M9 mesh
+=====  ======================================================  =============
+
+The shares add up to the 2.5% limit, because the drops of the two levels add.
+The top is fed at the chip's bump array, one VDD and one VSS bump every 50 um,
+each as source points on the M9 straps under a 16 um pad. SRAM power for IR
+analysis is 4.0 mW for each 256x128, 1.2 mW for each 128x64 and 1.5 mW for
+each register file.
+
+Scan and clock gates
+--------------------
+
+Every functional flip-flop is a scan flip-flop, except the synchronizer stages.
+Chains stay in one clock domain, hold at most 700 flip-flops and never start or
+end on a synchronizer. The bank has 16 chains, and the top 32 of its own.
+Clock gates take ``scan_en`` as their test enable. The fill and response
+lines, the line pools and the pending-fill entries are clock-gated.
+
+Clock insertion at the bank
+---------------------------
+
+Every path across the bank boundary starts and ends at a register. The top's
+clock tree reaches each bank's clock pin early by the bank's own insertion
+delay at each corner, taken from the bank's timing view, so that the bank's
+port registers and the top's spine registers share one edge. Flat timing
+checks every path between a bank and the spine at SS and FF, and the bank
+keeps 5 ps of hold margin of its own, because hold inside a block reads worse
+flat than alone.

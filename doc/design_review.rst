@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it: ordinary operation, limits, errors and mode changes, and the
+area, wire, timing and power budgets. The table keeps each fault that was
+shown, with its failing case, its severity, the fix now in the plan and the
+test or run that covers it. Bench runs are named as in
+``designs/rlc_top.json``, and flow runs as in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 31 of 32 entries busy, three misses leave the spine queue in
+       three cycles. The first takes the last entry, and the second has no
+       entry and no way back, or blocks the install that would free one.
+     - high
+     - The bank grants a request credit only while it holds a free buffer
+       slot, a free entry and a free target row for each credit
+       outstanding. A hit or merge gives its reservation back at the tag
+       stage.
+     - bench ``test=full``; pipeline model (doc/model.rst)
+   * - R2
+     - With every bank's head line for client 0, client 1's output idles.
+       A 4-input, 2-output switch read head first saturates at 87.5% a
+       port, below 1,900 lines per 1,000 cycles.
+     - high
+     - A line pool for each bank, read in age order for each client, six
+       lines deep.
+     - bench ``test=workload``, figure ``hit_lines_per_kcycle``
+   * - R3
+     - A crossbar lumped at the west end makes its east edge the busiest
+       cut, about 2,350 wires against 1,969 tracks in a 90 um spine.
+     - high
+     - The crossbar is split into four 128-bit slices under the west pair's
+       slices, and the spine is about 100 um high.
+     - top global-route congestion and overflow in ``runs/``
+   * - R4
+     - After a core reset alone, entry 0 is allocated again for line B,
+       and line A's fill arrives with id 0 and is returned as B.
+     - high
+     - The core reset's domain includes the fabric stops and the link layer,
+       which reset with it. Credits start at zero and are granted after the
+       reset. Each landing-buffer slot has an expected-fill bit.
+     - bench ``test=core_reset``; message model (doc/model.rst)
+   * - R5
+     - Two lookups and one install a cycle, with an install as a tag
+       read-modify-write of two cycles, need every bank's tag port.
+     - medium
+     - The victim is chosen at allocation and the entry keeps the partner
+       tag of its SRAM word, so an install is one write. The first target
+       of each entry is kept in flops.
+     - pipeline model, hazard 5; bench ``test=mixed``
+   * - R6
+     - A bank that streams one line a cycle needs as many pool lines as
+       its credit loop is long, about 12,700 flops over four banks, which
+       the top's estimate leaves out.
+     - medium
+     - Pools sized from the loop, no midway registers on credit returns,
+       and the top's planned size corrected from the first synthesis.
+     - first synthesis in ``runs/``; bench ``test=workload``
+   * - R7
+     - A serial fill handshake of 6 to 8 cycles with one request in flight
+       a bank installs only 0.58 fills a cycle.
+     - medium
+     - The read scheduler pushes lines and announces each 2 cycles ahead,
+       the bank books the install slot, and four fill line registers hold
+       lines whose targets are still being answered.
+     - bench ``test=workload``, figure ``fill_installs_per_kcycle``
+   * - R8
+     - A fill for an idle entry installs at the old address left in the
+       entry, with no error recorded. At 48 entries the id needs 8 bits.
+     - medium
+     - An expected-fill bit for each slot, a dropped fill counted in
+       ``ERROR``, and the id width derived from ``PENDING_FILLS``, which stays
+       within 24 to 32.
+     - bench ``test=ring``
+   * - R9
+     - With a gate enabled by the allocation write alone, entries keep a
+       random valid state after power-up or scan shift.
+     - medium
+     - Every clock gate's enable includes the reset.
+     - four-state simulation after reset; gate-level runs from random
+       starts (sign-off ``gatesim``)
+   * - R10
+     - A short core reset clears the ring hold register one ring edge after
+       the core half acknowledged, and the ring half returns 0 as a good
+       read.
+     - medium
+     - The core half of the handshake is reset by the ring reset taken into
+       the core domain, and answers an access that meets a core reset with
+       an error.
+     - bench ``test=core_reset``; sign-off ``crossings``
+   * - R11
+     - The banks leave reset two to three cycles after the top, and the
+       first credit pulses to the east banks are lost.
+     - medium
+     - The top's own logic takes as many reset stages as the farthest bank,
+       credits are granted a fixed time after that edge, and
+       doc/interface.rst states how long partners wait.
+     - bench ``test=core_reset`` and the credit check at the end of every run
+   * - R12
+     - About 200 ps of clock insertion inside the bank uses up its output
+       budget, and at FF the top's request queue launches into a bank
+       register clocked 50 to 120 ps later.
+     - medium
+     - The top's tree reaches each bank's clock pin early by the bank's
+       insertion delay at each corner, and flat timing checks every boundary
+       path at SS and FF with 5 ps of hold margin kept in the bank.
+     - flat-timing script in ``make signoff`` (not yet written)
