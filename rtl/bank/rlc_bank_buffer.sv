@@ -1,0 +1,90 @@
+// Bank input buffer
+
+module rlc_bank_buffer #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 56
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             issue,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [POINTER_BITS:0]   count;
+  logic                    empty;
+  logic                    bypass;
+  logic                    write;
+  logic                    pop;
+  logic [WIDTH-1:0]        slot [DEPTH];
+
+  // Offer the oldest entry, or the input register when empty
+  assign empty = (count == '0);
+  assign out_valid = !empty || in_valid;
+  assign out_data = empty ? in_data : slot[head];
+
+  // Bypass the storage when the input register issues at once
+  assign bypass = empty && issue;
+  assign write = in_valid && !bypass;
+  assign pop = issue && !empty;
+
+  // Move the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (write) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop) begin
+        head <= head + 1'b1;
+      end
+      count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(pop);
+    end
+  end
+
+  // Store each slot behind its own clock gate
+  for (genvar index = 0; index < DEPTH; index++) begin : g_slot
+    logic             slot_clock;
+    logic             slot_enable;
+    logic [WIDTH-1:0] slot_data;
+
+    assign slot_enable = (write && (tail == POINTER_BITS'(index))) || !rst_n;
+
+    rlc_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data <= in_data;
+    end
+
+    assign slot[index] = slot_data;
+  end
+
+  // Check the credit bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write && !pop && (count == (POINTER_BITS + 1)'(DEPTH))))
+        else $error("buffer overrun");
+    end
+  end
+
+  // Refuse a depth that the pointers cannot wrap
+  if (DEPTH != (1 << POINTER_BITS)) begin : g_depth_check
+    $error("buffer depth must be a power of two");
+  end
+
+endmodule
