@@ -74,9 +74,20 @@ module rlc_bank_buffer #(
     assign slot[index] = slot_data;
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the credit bound
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write && !pop && (count == (POINTER_BITS + 1)'(DEPTH))))
         else $error("buffer overrun");
     end

@@ -111,9 +111,20 @@ module rlc_bank_credits #(
 
   assign response_credit_available = (response_credits != '0);
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the counts
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!c_lookup || (outstanding != '0))
         else $error("request decided without a credit outstanding");
       assert (!allocate || (free_entries != '0))

@@ -261,9 +261,20 @@ module rlc_bank_data_path (
     rsp_data <= d_hit ? group_data[d_group] : fill_line[d_fill_index];
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the fill line registers
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!issue_install || !(&fill_busy))
         else $error("fill line register overrun");
       assert (!(entry_freed && !fill_busy[d_fill_index]))

@@ -65,9 +65,20 @@ module rlc_bank_miss_sender #(
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the credit count
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(miss_credit && !miss_sent && (credits == COUNT_BITS'(MISS_CREDITS))))
         else $error("more miss credits than %0d", MISS_CREDITS);
     end

@@ -407,9 +407,20 @@ module rlc_bank_pending_fills #(
   assign miss_unsent = unsent & live;
   assign entry_line = line;
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the entry invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!allocate || offered_valid)
         else $error("allocation without a free entry");
       assert (!merge || offered_row_valid)

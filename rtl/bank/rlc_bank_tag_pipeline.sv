@@ -189,9 +189,20 @@ module rlc_bank_tag_pipeline (
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a line sits in one way at most
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ($onehot0(way_hit))
         else $error("line valid in two ways of set %0d", c_set);
     end

@@ -113,9 +113,20 @@ module rlc_bank_target_store (
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the free list and the rows read
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!merge || (offered_row_valid && free_rows[offered_row]))
         else $error("merge into a row in use");
       if (d_read) begin
