@@ -1,0 +1,47 @@
+// Credit return
+
+module rlc_credit_return #(
+  parameter int CREDITS = 8,
+  parameter int RETURNS = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               grant_enable,
+  input  logic [RETURNS-1:0] returned,
+  output logic               credit
+);
+
+  localparam int OWED_BITS = $clog2(CREDITS + RETURNS + 1);
+
+  logic [OWED_BITS-1:0] owed;
+  logic [OWED_BITS-1:0] owed_next;
+  logic                 send;
+
+  // Send one owed credit a cycle
+  always_comb begin
+    send = grant_enable && (owed != '0);
+    owed_next = owed - OWED_BITS'(send);
+    for (int i = 0; i < RETURNS; i++) begin
+      owed_next = owed_next + OWED_BITS'(returned[i]);
+    end
+  end
+
+  // Owe every credit after reset, so that the partner is granted all of them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= OWED_BITS'(CREDITS);
+      credit <= 1'b0;
+    end else begin
+      owed <= owed_next;
+      credit <= send;
+    end
+  end
+
+  // Check that no more credits come back than were granted
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      credit_return_in_range: assert (owed_next <= OWED_BITS'(CREDITS));
+    end
+  end
+
+endmodule
