@@ -69,6 +69,7 @@ module rlc_bank_pending_fills #(
   localparam int ENTRY_BITS = $clog2(PENDING_FILLS);
   localparam int COPIES = 4;
   localparam int COPY_SIZE = (PENDING_FILLS + COPIES - 1) / COPIES;
+  localparam int ENTRY_SLOTS = 1 << ENTRY_BITS;
 
   // Entry state
   logic [PENDING_FILLS-1:0] live;
@@ -79,13 +80,14 @@ module rlc_bank_pending_fills #(
   logic [PENDING_FILLS-1:0] more_one;
   logic [PENDING_FILLS-1:0] more_two;
   logic [1:0]               fill_index [PENDING_FILLS];
-  logic [6:0]               head [PENDING_FILLS];
 
-  // Entry fields written at allocation
-  logic [38:0]              line [PENDING_FILLS];
-  logic [1:0]               victim [PENDING_FILLS];
-  logic [16:0]              first_target [PENDING_FILLS];
-  logic [31:0]              partner [PENDING_FILLS];
+  // Entry fields, read as zero past the last entry so that every index is in range
+  logic [6:0]               head [ENTRY_SLOTS];
+  logic [38:0]              line [ENTRY_SLOTS];
+  logic [1:0]               victim [ENTRY_SLOTS];
+  logic [16:0]              first_target [ENTRY_SLOTS];
+  logic [31:0]              partner [ENTRY_SLOTS];
+  logic [ENTRY_SLOTS-1:0]   marked_slots;
 
   // Match in C
   logic [38:0]              match_line [COPIES];
@@ -110,6 +112,9 @@ module rlc_bank_pending_fills #(
   logic                     install_valid;
   logic [ENTRY_BITS-1:0]    install_entry;
   logic [PENDING_FILLS-1:0] refresh;
+  logic [38:0]              notice_line;
+  logic [1:0]               notice_way;
+  logic                     notice_refresh;
 
   // Answer selection and its pipeline
   logic [PENDING_FILLS-1:0] ready;
@@ -198,20 +203,26 @@ module rlc_bank_pending_fills #(
     end
   end
 
-  // Take a partner tag that the install now in T refreshes
+  // Read the install fields, with the partner tag that the install now in T may refresh
+  assign notice_line = line[notice_stage_entry];
+  assign notice_way = victim[notice_stage_entry];
+  assign notice_refresh = install_write
+                       && (notice_line[6:0] == install_line[6:0])
+                       && (notice_way == {install_way[1], !install_way[0]});
+
   always_ff @(posedge clk) begin
     notice_stage_entry <= notice_entry;
     install_entry <= notice_stage_entry;
-    install_line <= line[notice_stage_entry];
-    install_way <= victim[notice_stage_entry];
-    if (refresh[notice_stage_entry]) begin
+    install_line <= notice_line;
+    install_way <= notice_way;
+    if (notice_refresh) begin
       install_partner <= install_line[38:7];
     end else begin
       install_partner <= partner[notice_stage_entry];
     end
   end
 
-  assign install_marked = marked[install_entry];
+  assign install_marked = marked_slots[install_entry];
 
   // Refresh the partner of every entry whose victim shares the word written
   for (genvar entry = 0; entry < PENDING_FILLS; entry++) begin : g_refresh
@@ -295,6 +306,7 @@ module rlc_bank_pending_fills #(
     logic [1:0]  victim_data;
     logic [16:0] first_target_data;
     logic [31:0] partner_data;
+    logic [6:0]  head_data;
 
     assign allocate_here = allocate && (offered_entry == ENTRY_BITS'(entry));
     assign free_here = entry_freed && (d_answer_entry == ENTRY_BITS'(entry));
@@ -350,11 +362,13 @@ module rlc_bank_pending_fills #(
     // Move the list head
     always_ff @(posedge clk) begin
       if (merge_here) begin
-        head[entry] <= offered_row;
+        head_data <= offered_row;
       end else if (pop_here) begin
-        head[entry] <= target_next_row;
+        head_data <= target_next_row;
       end
     end
+
+    assign head[entry] = head_data;
 
     // Record the fill line register
     always_ff @(posedge clk) begin
@@ -403,9 +417,23 @@ module rlc_bank_pending_fills #(
     assign partner[entry] = partner_data;
   end
 
+  // Tie off the slots past the last entry
+  for (genvar entry = PENDING_FILLS; entry < ENTRY_SLOTS; entry++) begin : g_unused_slot
+    assign head[entry] = '0;
+    assign line[entry] = '0;
+    assign victim[entry] = '0;
+    assign first_target[entry] = '0;
+    assign partner[entry] = '0;
+  end
+
+  assign marked_slots = ENTRY_SLOTS'(marked);
+
   // Hand the unsent misses to the miss sender
   assign miss_unsent = unsent & live;
-  assign entry_line = line;
+
+  for (genvar entry = 0; entry < PENDING_FILLS; entry++) begin : g_miss_line
+    assign entry_line[entry] = line[entry];
+  end
 
   // Arm the checks once the reset has reached this unit, since the start state is random
   logic checks_armed;
