@@ -174,9 +174,7 @@ module rlc_fill_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (landing) begin
-      arrived_id <= port_id;
-    end
+    arrived_id <= port_id;
   end
 
   always_ff @(posedge clk) begin
