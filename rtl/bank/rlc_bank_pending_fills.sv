@@ -71,7 +71,8 @@ module rlc_bank_pending_fills #(
   localparam int COPY_SIZE = (PENDING_FILLS + COPIES - 1) / COPIES;
   localparam int ENTRY_SLOTS = 1 << ENTRY_BITS;
 
-  // Entry state
+  // Entry state. The merged list's length is kept as "at least one row" and "at least two rows",
+  // so that an answer at T knows whether targets remain before the row it pops leaves the SRAM.
   logic [PENDING_FILLS-1:0] live;
   logic [PENDING_FILLS-1:0] marked;
   logic [PENDING_FILLS-1:0] installed;
@@ -377,7 +378,9 @@ module rlc_bank_pending_fills #(
       end
     end
 
-    // Write the allocation fields into the offered entry of every lookup in C
+    // Write the allocation fields into the offered entry on every lookup in C, so that the
+    // gate's enable does not wait for the tag compare. The entry is free, so a hit or a merge
+    // leaves nothing behind in it.
     assign load_here = c_lookup && offered_valid && (offered_entry == ENTRY_BITS'(entry));
     assign fields_enable = load_here || !rst_n;
     assign partner_enable = load_here || refresh[entry] || !rst_n;

@@ -146,7 +146,7 @@ module rlc_bank_tag_pipeline (
     end
   end
 
-  // Update the valid bits: flush, then install, then invalidation
+  // Update the valid bits, where a flush wins over an install and an install over an invalidation
   always_comb begin
     for (int set = 0; set < 128; set++) begin
       valid_next[set] = valid[set];
