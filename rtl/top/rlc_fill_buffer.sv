@@ -65,10 +65,20 @@ module rlc_fill_buffer #(
     port_data <= link_fill_data;
   end
 
-  // Land a fill only in a slot that expects one
+  // Land a fill only in a slot that expects one, and report any other a cycle later
   assign landing = port_valid && expected[port_id];
-  assign drop_valid = port_valid && !expected[port_id];
-  assign drop_id = port_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= port_valid && !expected[port_id];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_id <= port_id;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
