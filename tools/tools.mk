@@ -1,0 +1,20 @@
+# Tool commands
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis: tools/synth.tcl, set up by the SYNTH_* variables of the environment
+SYNTHESIZE = gatesyn $(TOOLS_DIR)/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Warnings of the synthesis log that mean an SDC command failed or matched nothing
+SYNTH_SDC_WARNINGS = ^Warning: \[SDC-
+
+# Place and route, as OPENROAD_EXE of OpenROAD-flow-scripts, and for scripts on its databases
+PNR_EXE = /usr/local/bin/laypnr
+PNR_SCRIPT = $(PNR_EXE) -exit -no_init
+
+# Simulation
+SIMULATE = poppy sim
+
+# Equivalence of a layout netlist with the RTL: tools/equivalence.sh with the job tools/eqcheck/NAME.yaml
+EQUIVALENCE_RUN = $(TOOLS_DIR)/equivalence.sh
