@@ -1,0 +1,74 @@
+# Remote-line cache endpoint top
+include = ["signoff/rlc_top.limits.toml", "signoff/rlc_top_bumps.toml"]
+design = "designs/rlc_top.json"
+
+[files]
+synth = "build/rlc_top/synth/rlc_top.v"
+def = "build/rlc_top/results/asap7/rlc_top/base/6_final.def"
+gds = "build/rlc_top/results/asap7/rlc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rlc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlc_top_shift.sdc"]
+
+# Hardened bank, placed four times
+[[macro]]
+name = "rlc_bank"
+lef = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank.lef"
+gds = "build/rlc_bank/results/asap7/rlc_bank/base/6_final.gds"
+lib = { slow = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank_slow.lib", typical = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank_typ.lib", fast = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_slave.request"]
+reason = "the ring request level enters the core domain through u_ring_access.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_slave.request_write", "u_ring_slave.request_address", "u_ring_slave.request_data"]
+reason = "held from the capture until the acknowledge returns, and read only once u_request_sync shows the request"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_access.acknowledge"]
+reason = "the acknowledge level enters the ring domain through u_ring_slave.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_access.response_data", "u_ring_access.response_error"]
+reason = "held while the acknowledge is high, and read only once u_acknowledge_sync shows it"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously, released through u_reset.u_core_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "asserted asynchronously, released through u_reset.u_ring_sync and, for the core half of the handshake, u_reset.u_handshake_sync"
