@@ -230,7 +230,8 @@ Bits     Field  Meaning
 =======  =====  ===========================================
 
 A frame whose node is not ``RING_NODE``, and every response and error frame,
-is passed on unchanged one ring cycle later. A read or write frame for this
+is passed on unchanged through the input and output registers: a frame at
+``ring_in`` in ring cycle n leaves at ``ring_out`` in ring cycle n + 2. A read or write frame for this
 node is taken and its slot leaves empty. When the access has been done in the
 core clock domain, the endpoint sends a response frame (cmd 2) with the same
 node and address and, for a read, the register value, or for a write, the
