@@ -151,8 +151,11 @@ Lookup
 A request is accepted when it is registered at the client port. Its bank looks
 the line up:
 
-* A hit returns the line on the requesting client's response port. On an idle
-  endpoint this takes at most 10 cycles from acceptance.
+* A hit returns the line on the requesting client's response port. A request
+  that the client drives in cycle c is registered at the end of that cycle
+  (acceptance), and on an idle endpoint its hit response is high at the port
+  in cycle c + 1 + L. The hit latency L is 8 cycles for banks 0 and 1 and 9
+  for banks 2 and 3, against the limit of 10.
 * A miss whose line has a pending fill that is not marked by an invalidation
   and not yet installed merges onto that fill and is answered with its line.
 * Any other miss allocates a pending fill and sends one miss request on the
