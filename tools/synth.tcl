@@ -20,9 +20,10 @@ set_keep_registers
 set_design_rules -same_polarity -keep_tap_names
 
 # Read sources
-set parameters {}
-foreach pair [setting SYNTH_PARAMS] { lappend parameters -parameter $pair }
-read_rtl -top [setting SYNTH_TOP] {*}$parameters {*}[setting SYNTH_FILES]
+set options {}
+foreach pair [setting SYNTH_PARAMS] { lappend options -parameter $pair }
+foreach box [setting SYNTH_BLACKBOXES] { lappend options -blackbox $box }
+read_rtl -top [setting SYNTH_TOP] {*}$options {*}[setting SYNTH_FILES]
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
 # Build
