@@ -271,6 +271,86 @@ Cycle  Stage
 The east pair's responses pass one midway register, so a hit takes 8 cycles
 through a west bank and 9 through an east bank, against the limit of 10.
 
+Bank floorplan
+--------------
+
+The bank is a 1:2 rectangle whose long edge faces the spine (the bottom edge in
+R0). Its core is twice the area of its cells and SRAMs, so that the cells, the
+taps and the SRAMs fill half of it. The die equals the core, because the banks
+touch the top's die edges. Sizes are derived from the synthesis of run 002
+(``runs/002-bank-synthesis.rst``) at the default ``PENDING_FILLS`` of 28.
+
+=============================================  ==============
+Quantity                                       Value
+=============================================  ==============
+Cell area                                      4,128.9 um2
+SRAM area (8 x 16.72 x 84 + 3 x 16.72 x 21.6)  12,319.3 um2
+Core area at 50% utilization                   32,896.4 um2
+Height, sqrt(32,896.4 / 2), rounded up         129.6 um
+Width                                          259.2 um
+Utilization at synthesis                       49.0%
+=============================================  ==============
+
+The height is rounded up to a multiple of 2.16 um, which is a whole number of
+rows (0.27 um) and of M4 tracks (0.048 um), so that an SRAM flush with the top
+edge has its M4 pins on track. The outline is 8.8 um narrower and 4.4 um lower
+than the first estimate of 268 um by 134 um, so the top's die becomes 528.4 um
+by 359.2 um by the formula of `Top floorplan`_.
+
+The eight data SRAMs stand along the top edge as four mirrored pairs, one pair
+for each 128-bit slice (group 0 and group 1 of that slice). Group 0 is mirrored
+(MY) and group 1 is not, so the pins of both face the channel between them,
+and the pairs stand back to back. The tag and target SRAMs stand in one column
+between slices 1 and 2, mirrored, with their own channel on their pin side.
+Every SRAM is flush with the top edge or with its neighbour.
+
+=============================  ========================================  =========
+Region                         x (um)                                    Width (um)
+=============================  ========================================  =========
+Slice 0 and slice 1 pairs      0 to 55.58, 55.58 to 111.16               55.58 each
+Tag column and its channel     111.16 to 127.88, 127.88 to 148.04        16.72, 20.16
+Slice 2 and slice 3 pairs      148.04 to 203.62, 203.62 to 259.2         55.58 each
+=============================  ========================================  =========
+
+A pair channel is 22.14 um wide. It takes the 534 signal pins of its two SRAMs
+(128 data in, 128 data out, 8 address and 3 control pins each) on M4 over
+84 um, and offers about 1,070 vertical M3 and M5 tracks, twice the pins. Its
+rows are 18.1 um wide between the 2 um halos, more than the 14 um below which
+a row gets no tap. The tag channel gets the rest of the width (20.16 um). The
+logic band along the port edge is 129.6 - 84 = 45.6 um high.
+
+Every signal pin is on the bottom edge, on M5 (0.024 um by 0.5 um), clear of
+the M5 supply straps. Each slice's 128 ``fill_data`` bits lie under the left
+half of its pair and its 128 ``rsp_data`` bits under the right half, in bit
+order. The 227 other pins lie under the tag column and its channel: scan
+chains 0 to 7 at the left end, then the request, invalidation, clock, reset,
+scan enable, flush, fill, response, miss and acknowledge pins, and scan chains
+8 to 15 at the right end.
+
+The bank routes on M2 to M6. Every third M6 track (y = 0.144 + 0.192 k um) is
+left to the top's fabric buses over the whole area. The track grid of M6 holds
+only the other two tracks, and a routing blockage covers each reserved track
+from edge to edge, so that no off-track jog or via of the bank lands on it.
+
+The power grid has M1 and M2 rails, M5 straps of 0.12 um (a VDD and VSS pair
+every 5.376 um, crossing the SRAMs and taking their M4 supply pins), and the
+M6 pads that are the bank's supply pins. A pad is a single 0.032 um track,
+because M6 allows a wide wire only at 0.072 um spacing, which does not fit
+between two reserved tracks. Each net takes both free tracks of one period,
+and a group of two VDD and two VSS pads repeats every 5.376 um from
+y = 2.704 um (24 groups). The static drop of this grid has not been analysed
+yet.
+
+Each flip-flop but the synchronizer stages is swapped for its scan twin
+(SDFH) after the floorplan. After global placement the flops are cut into 16
+strips of equal count from left to right, and each strip is stitched into
+one chain, up its left half and down its right half. SDFH has only QN, so each
+stage stores the complement of the stage before it. Where a chain is odd, its
+end cell inverts once more, so ``scan_out[i]`` repeats ``scan_in[i]`` delayed
+by the chain length. The flow writes the order and the stored polarity of
+each flop to ``scan_chains.txt`` beside the placed layout. At the default
+parameter the bank has 8,325 scan flops, 520 or 521 a chain (run 003).
+
 Top floorplan
 -------------
 
@@ -348,3 +428,39 @@ port registers and the top's spine registers share one edge. Flat timing
 checks every path between a bank and the spine at SS and FF, and the bank
 keeps 5 ps of hold margin of its own, because hold inside a block reads worse
 flat than alone.
+
+Boundary budgets
+----------------
+
+Every path across the bank boundary runs between a register in the bank and a
+register on the spine, and its budget counts from the mean clock arrival at
+the bank's registers. The 30 ps setup uncertainty is taken inside the bank's
+share.
+
+=======  ====================================================  ==========  ===========
+Port     Path inside the bank                                  Bank keeps  Outside
+=======  ====================================================  ==========  ===========
+Output   output register, clock-to-output, port buffer, wire   300 ps      700 ps
+Input    port buffer, short wire, input register setup         200 ps      800 ps
+=======  ====================================================  ==========  ===========
+
+An output needs its register's clock-to-output (about 100 ps for SDFHx1 at SS
+with its load) and a buffer and wire to the pin, so the bank keeps 300 ps and
+gives the top 700 ps for the spine wire and the spine register. An input goes
+straight to a register next to its pin, so the bank needs only the port
+buffer, a few um of wire, the register's setup and the register's offset from
+the mean clock arrival (at most 30 ps). It keeps 200 ps and gives the top
+800 ps. In run 003 the slowest output used 209 ps of its 270 ps, and the
+slowest input 83 ps of its 170 ps, with ideal clocks.
+
+The minimum delays are 0 in both directions, the earliest that a spine
+register can change, so the bank must meet hold at its port registers on its
+own.
+The inputs are driven by a BUFx4 cell, the strength of a spine repeater, and
+each output drives 10 fF, a spine register or repeater about 50 um away
+(0.17 fF/um of wire and its input pin). The scan ports take the same budgets
+in functional mode. In shift mode, at 10 ns, ``scan_in`` and ``scan_out`` take
+5,000 ps outside and the other ports keep their functional budgets.
+
+These values stand in the bank's configuration (``signoff/rlc_bank.toml``) and
+in its two SDC files.

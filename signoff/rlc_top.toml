@@ -15,6 +15,14 @@ sdc = ["constraints/rlc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rlc_top_shift.sdc"]
 
+# Every port's driver and load, and the budgets of the scan ports and of shift mode
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Hardened bank, placed four times
 [[macro]]
 name = "rlc_bank"
