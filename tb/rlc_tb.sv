@@ -1,0 +1,999 @@
+// Endpoint testbench
+
+module rlc_tb;
+
+  import rlc_tb_pkg::*;
+
+  logic         core_clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
+  logic [1:0]   req_valid;
+  logic [63:0]  req_data [2];
+  logic [1:0]   req_credit;
+  logic [1:0]   rsp_valid;
+  logic [15:0]  rsp_tag [2];
+  logic [511:0] rsp_data [2];
+  logic [1:0]   rsp_credit;
+  logic         link_miss_valid;
+  logic [63:0]  link_miss_data;
+  logic         link_miss_credit;
+  logic         link_fill_valid;
+  logic [6:0]   link_fill_id;
+  logic [511:0] link_fill_data;
+  logic         link_inv_valid;
+  logic [47:0]  link_inv_data;
+  logic         link_inv_credit;
+  logic         link_ack_valid;
+  logic [8:0]   link_ack_id;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [95:0]  scan_in = '0;
+  logic [95:0]  scan_out;
+
+  real          period_ns = 1.0;
+  string        test = "directed";
+  int           seed = 1;
+  bit           scan_noise = 0;
+
+  rlc_top dut (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .client0_req_valid  (req_valid[0]),
+    .client0_req_data   (req_data[0]),
+    .client0_req_credit (req_credit[0]),
+    .client0_rsp_valid  (rsp_valid[0]),
+    .client0_rsp_tag    (rsp_tag[0]),
+    .client0_rsp_data   (rsp_data[0]),
+    .client0_rsp_credit (rsp_credit[0]),
+    .client1_req_valid  (req_valid[1]),
+    .client1_req_data   (req_data[1]),
+    .client1_req_credit (req_credit[1]),
+    .client1_rsp_valid  (rsp_valid[1]),
+    .client1_rsp_tag    (rsp_tag[1]),
+    .client1_rsp_data   (rsp_data[1]),
+    .client1_rsp_credit (rsp_credit[1]),
+    .link_miss_valid    (link_miss_valid),
+    .link_miss_data     (link_miss_data),
+    .link_miss_credit   (link_miss_credit),
+    .link_fill_valid    (link_fill_valid),
+    .link_fill_id       (link_fill_id),
+    .link_fill_data     (link_fill_data),
+    .link_inv_valid     (link_inv_valid),
+    .link_inv_data      (link_inv_data),
+    .link_inv_credit    (link_inv_credit),
+    .link_ack_valid     (link_ack_valid),
+    .link_ack_id        (link_ack_id),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_data      (ring_out_data),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  rlc_ref_model model (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_data       (req_data),
+    .req_credit     (req_credit),
+    .rsp_valid      (rsp_valid),
+    .rsp_tag        (rsp_tag),
+    .rsp_data       (rsp_data),
+    .rsp_credit     (rsp_credit),
+    .miss_valid     (link_miss_valid),
+    .miss_data      (link_miss_data),
+    .miss_credit    (link_miss_credit),
+    .fill_valid     (link_fill_valid),
+    .fill_id        (link_fill_id),
+    .fill_data      (link_fill_data),
+    .inv_valid      (link_inv_valid),
+    .inv_data       (link_inv_data),
+    .inv_credit     (link_inv_credit),
+    .ack_valid      (link_ack_valid),
+    .ack_id         (link_ack_id),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Start the ring clock at 3.3 ns so that its edges never line up with the core clock's
+  initial begin
+    #3.3;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // Scan inputs are ignored in functional mode
+  always @(posedge core_clk)
+    if (scan_noise)
+      scan_in <= {$urandom(), $urandom(), $urandom()};
+
+  // Watchdog
+
+  real watchdog_us = 400.0;
+
+  initial begin
+    #1.0;
+    #(watchdog_us * 1000.0);
+    model.fail($sformatf("watchdog: run %s not finished after %0.0f us", test, watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Resets
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(0.37 * period_ns);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #(0.41 * period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input int hold);
+    assert_core_reset();
+    repeat (hold) @(posedge core_clk);
+    release_core_reset();
+  endtask
+
+  task automatic wait_core_ready();
+    model.wait_cycles(60);
+  endtask
+
+  // Assert the ring reset and release it 1 ns after the edge before the returned one
+  task automatic pulse_ring_reset(input int hold, output longint first_edge);
+    @(negedge ring_clk);
+    #1.2;
+    ring_rst_n = 1'b0;
+    repeat (hold) @(negedge ring_clk);
+    #6.0;
+    ring_rst_n = 1'b1;
+    first_edge = model.ring_cycle + 1;
+  endtask
+
+  task automatic start_up();
+    #0.2;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (20) @(posedge core_clk);
+        release_core_reset();
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        #3.7;
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_core_ready();
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  // Test selection
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    model.core_period_ns = period_ns;
+    model.seed_random(seed);
+    configure();
+    $display("[%0.1f ns] run %s seed %0d, core clock %0.3f ns", $realtime, test, seed, period_ns);
+    start_up();
+    case (test)
+      "directed":   test_directed();
+      "random":     test_random();
+      "full":       test_full();
+      "inv_race":   test_inv_race();
+      "ring":       test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "workload":   test_workload();
+      "mixed":      test_mixed();
+      default:      model.fail($sformatf("unknown test %s", test));
+    endcase
+    model.finish_run();
+  end
+
+  // Settings taken at the first reset
+
+  task automatic configure();
+    case (test)
+      "directed": begin
+        model.rsp_credit_count = '{8, 3};
+        model.rsp_credit_delay_max = '{0, 4};
+        model.miss_credit_count = 4;
+        model.fill_delay_min = 3;
+        model.fill_delay_max = 25;
+      end
+      "random": begin
+        model.rsp_credit_count[0] = 1 + model.core_random(8);
+        model.rsp_credit_count[1] = 1 + model.core_random(8);
+        model.rsp_credit_delay_max[0] = model.core_random(7);
+        model.rsp_credit_delay_max[1] = model.core_random(7);
+        model.miss_credit_count = 1 + model.core_random(6);
+        model.miss_credit_delay_max = model.core_random(4);
+        model.fill_delay_min = model.core_random(5);
+        model.fill_delay_max = 10 + model.core_random(110);
+        model.long_fill_per_mille = model.core_random(30);
+        model.dup_fill_percent = 3;
+        model.inv_per_mille = 20 + model.core_random(60);
+        model.request_percent[0] = 30 + model.core_random(71);
+        model.request_percent[1] = 30 + model.core_random(71);
+        model.random_reserved = 1;
+        scan_noise = 1;
+        watchdog_us = 150.0;
+      end
+      "full": begin
+        model.miss_credit_count = 8;
+        model.fill_delay_min = 2;
+        model.fill_delay_max = 12;
+      end
+      "inv_race": begin
+        model.miss_credit_count = 4;
+        model.fill_delay_min = 6;
+        model.fill_delay_max = 12;
+      end
+      "core_reset": begin
+        model.rsp_credit_delay_max = '{2, 2};
+        watchdog_us = 150.0;
+      end
+      "ring_reset": begin
+        watchdog_us = 150.0;
+      end
+      "workload", "mixed": begin
+        model.miss_credit_count = 8;
+        model.fill_delay_min = 64;
+        model.fill_delay_max = 64;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Directed cases
+
+  task automatic test_directed();
+    logic [38:0] line_a;
+    logic [38:0] line_b;
+    logic [38:0] line_c;
+    logic [38:0] line_d;
+    logic [38:0] line_e;
+    logic [38:0] line_f;
+    logic [38:0] line_g;
+    logic [38:0] line_h;
+    logic [38:0] line_k;
+    logic [38:0] spread [8];
+    logic [31:0] value;
+    longint      when;
+
+    // Miss, then hits from both clients
+    $display("[%0.1f ns] directed: miss and hits", $realtime);
+    line_a = model.make_line(2'd0, 1, 101);
+    model.request(0, line_a);
+    model.wait_idle("miss");
+    model.expect_misses(line_a, 1, "first request of a line");
+    model.request(0, line_a);
+    model.request(1, line_a);
+    model.request(1, line_a);
+    model.wait_idle("hits");
+    model.expect_misses(line_a, 1, "requests of a resident line");
+
+    // Merge two clients on one line in one cycle
+    $display("[%0.1f ns] directed: merges", $realtime);
+    line_b = model.make_line(2'd1, 2, 102);
+    when = model.cycle + 4;
+    model.request_at(0, line_b, when);
+    model.request_at(1, line_b, when);
+    model.wait_idle("same-cycle requests");
+    if (model.last_accept[0] != when || model.last_accept[1] != when)
+      model.fail("bench fault: the two same-cycle requests were not sent in one cycle");
+    model.expect_misses(line_b, 1, "two clients on one line in one cycle");
+
+    // Merge two requests of one client, in consecutive cycles
+    line_c = model.make_line(2'd2, 3, 103);
+    model.request(0, line_c);
+    model.request(0, line_c);
+    model.request(1, line_c);
+    model.wait_idle("requests of one client to one line");
+    model.expect_misses(line_c, 1, "two requests of one client to one line");
+
+    // Reuse one tag for two lines
+    line_d = model.make_line(2'd3, 4, 104);
+    line_e = model.make_line(2'd3, 5, 105);
+    model.request_tagged(1, line_d, 16'h0abc);
+    model.request_tagged(1, line_e, 16'h0abc);
+    model.request_tagged(1, line_d, 16'h0abc);
+    model.wait_idle("one tag on two lines");
+
+    // Return fills in reverse order so that responses overtake each other
+    $display("[%0.1f ns] directed: fills out of order", $realtime);
+    model.hold_fills = 1;
+    for (int k = 0; k < 8; k++) begin
+      spread[k] = model.make_line(2'(k), 10 + k, 110 + k);
+      model.request(k % 2, spread[k]);
+      model.request((k + 1) % 2, spread[k]);
+    end
+    for (int k = 0; k < 8; k++)
+      model.wait_misses(spread[k], 1, "misses to four banks");
+    model.hold_fills = 0;
+    for (int k = 0; k < 8; k++)
+      void'(model.release_fill(spread[k], model.cycle + 3 + 2 * (7 - k)));
+    model.wait_idle("fills out of order");
+
+    // Invalidate a resident line
+    $display("[%0.1f ns] directed: invalidations", $realtime);
+    model.invalidate(line_a);
+    model.wait_acks("invalidation of a resident line");
+    model.request(1, line_a);
+    model.wait_idle("request after invalidation");
+    model.expect_misses(line_a, 2, "request after the acknowledge of an invalidation of a resident line");
+
+    // Invalidate a pending line, then release the old fill first
+    line_f = model.make_line(2'd1, 20, 120);
+    model.hold_fills = 1;
+    model.request(0, line_f);
+    model.wait_misses(line_f, 1, "miss of a line to invalidate while pending");
+    model.invalidate(line_f);
+    model.wait_acks("invalidation of a pending line");
+    model.request(1, line_f);
+    model.wait_misses(line_f, 2, "request after the acknowledge of an invalidation of a pending line");
+    model.hold_fills = 0;
+    void'(model.release_held_fill(line_f, 0, model.cycle + 2));
+    model.wait_cycles(12);
+    void'(model.release_held_fill(line_f, 0, model.cycle + 2));
+    model.wait_idle("old fill first");
+    model.request(0, line_f);
+    model.wait_idle("hit after refill");
+    model.expect_misses(line_f, 2, "request of a line refilled after its invalidation");
+
+    // Invalidate a pending line, then release the new fill first
+    line_g = model.make_line(2'd2, 21, 121);
+    model.hold_fills = 1;
+    model.request(1, line_g);
+    model.wait_misses(line_g, 1, "miss of a line to invalidate while pending");
+    model.invalidate(line_g);
+    model.wait_acks("invalidation of a pending line");
+    model.request(0, line_g);
+    model.request(1, line_g);
+    model.wait_misses(line_g, 2, "requests after the acknowledge of an invalidation of a pending line");
+    model.hold_fills = 0;
+    void'(model.release_held_fill(line_g, 1, model.cycle + 2));
+    model.wait_cycles(12);
+    void'(model.release_held_fill(line_g, 1, model.cycle + 2));
+    model.wait_idle("new fill first");
+    model.request(0, line_g);
+    model.wait_idle("hit after refill");
+    model.expect_misses(line_g, 2, "request of a line whose marked fill came last");
+
+    // Invalidate an absent line, and several lines of one bank back to back
+    line_h = model.make_line(2'd2, 30, 130);
+    model.invalidate(line_h);
+    model.wait_acks("invalidation of an absent line");
+    model.expect_misses(line_h, 0, "invalidation of an absent line");
+    for (int k = 0; k < 6; k++)
+      model.invalidate(model.make_line(2'd3, 40 + k, 140 + k));
+    model.invalidate(line_d);
+    model.invalidate(line_e);
+    model.invalidate(line_b);
+    model.wait_acks("invalidations in a row");
+
+    // Flush resident lines
+    $display("[%0.1f ns] directed: flush", $realtime);
+    model.ring_write(REG_CONTROL, 32'h1, "flush");
+    model.request(0, line_a);
+    model.request(1, line_c);
+    model.request(0, spread[3]);
+    model.wait_idle("requests after a flush");
+    model.expect_misses(line_a, 3, "request after a flush");
+    model.expect_misses(line_c, 2, "request after a flush");
+    model.expect_misses(spread[3], 2, "request after a flush");
+
+    // Flush with a fill pending
+    line_k = model.make_line(2'd0, 50, 150);
+    model.hold_fills = 1;
+    model.request(0, line_k);
+    model.wait_misses(line_k, 1, "miss before a flush");
+    model.ring_write(REG_CONTROL, 32'h1, "flush with a fill pending");
+    model.request(1, line_k);
+    model.wait_misses(line_k, 2, "request after a flush must not merge onto the marked fill");
+    model.hold_fills = 0;
+    model.release_all_fills(4);
+    model.wait_idle("flush with a fill pending");
+    model.request(0, line_k);
+    model.wait_idle("hit after the flush");
+    model.expect_misses(line_k, 2, "request of a line refilled after a flush");
+
+    // Read CONTROL and ID
+    model.ring_read(REG_CONTROL, "CONTROL", value);
+    model.ring_read(REG_ID, "ID", value);
+  endtask
+
+  // Random traffic over a few colliding lines
+
+  task automatic test_random();
+    logic [31:0] value;
+    model.line_pool.delete();
+    for (int k = 0; k < 6; k++)
+      model.line_pool.push_back(model.make_line(2'd1, 9, 200 + k));
+    for (int k = 0; k < 4; k++)
+      model.line_pool.push_back(model.make_line(2'd2, 9, 210 + k));
+    for (int k = 0; k < 6; k++)
+      model.line_pool.push_back(model.make_line(2'(model.core_random(4)), model.core_random(128), 220 + k));
+    $display("[%0.1f ns] random: responses credits %0d/%0d, miss credits %0d, fill delay %0d to %0d, request %0d/%0d %%, invalidation %0d per mille",
+             $realtime, model.rsp_credit_count[0], model.rsp_credit_count[1], model.miss_credit_count,
+             model.fill_delay_min, model.fill_delay_max, model.request_percent[0], model.request_percent[1],
+             model.inv_per_mille);
+    model.random_traffic = 1;
+    model.ring_traffic = 1;
+    for (int k = 0; k < 6; k++) begin
+      model.wait_cycles(2000);
+      $display("[%0.1f ns] random: %0d requests, %0d miss requests, %0d acknowledges", $realtime,
+               model.requests_total[0] + model.requests_total[1], model.misses_total, model.acks_total);
+    end
+    model.random_traffic = 0;
+    model.ring_traffic = 0;
+    scan_noise = 0;
+    model.wait_idle("end of random traffic");
+    model.wait_ring_idle("end of random ring traffic");
+
+    // Check the dropped fills in ERROR, then clear it
+    model.ring_read(REG_ERROR, "ERROR after random traffic", value);
+    $display("[%0.1f ns] random: register ERROR reads %h", $realtime, value);
+    model.ring_write(REG_ERROR, 32'h1, "ERROR clear");
+    model.ring_read(REG_ERROR, "ERROR after clear", value);
+  endtask
+
+  // Every table of one bank filled while its fills are held
+
+  task automatic wait_stall(input string what, output longint accepted);
+    longint last_total;
+    int     quiet;
+    quiet = 0;
+    last_total = -1;
+    while (quiet < 300) begin
+      model.wait_cycles(1);
+      accepted = model.requests_total[0] + model.requests_total[1];
+      quiet = (accepted == last_total) ? quiet + 1 : 0;
+      last_total = accepted;
+    end
+    $display("[%0.1f ns] full: %s: %0d requests taken, %0d fills pending, %0d/%0d requests waiting", $realtime, what,
+             accepted, model.misses.size(), model.send_queue[0].size(), model.send_queue[1].size());
+  endtask
+
+  task automatic test_full();
+    logic [38:0] lines [40];
+    logic [38:0] merged [4];
+    longint      accepted;
+    int          first;
+
+    // Miss on 40 lines of bank 2, three times each, with every fill held
+    $display("[%0.1f ns] full: misses to 40 lines of bank 2 with fills held", $realtime);
+    model.hold_fills = 1;
+    for (int k = 0; k < 40; k++)
+      lines[k] = model.make_line(2'd2, k, 300 + k);
+    for (int r = 0; r < 3; r++)
+      for (int k = 0; k < 40; k++)
+        model.request(k % 2, lines[k]);
+    wait_stall("pending fills", accepted);
+    if (model.misses.size() != model.PENDING_FILLS)
+      model.fail($sformatf("bank 2 holds %0d pending fills with 40 lines missing, expected %0d",
+                           model.misses.size(), model.PENDING_FILLS));
+    if (model.responses_total[0] + model.responses_total[1] != 0)
+      model.fail("responses while every fill was held");
+
+    // Invalidate four pending and four absent lines while the bank is full
+    first = model.PENDING_FILLS - 4;
+    for (int k = 0; k < 4; k++) begin
+      model.invalidate(lines[first + k]);
+      model.invalidate(model.make_line(2'd2, 100 + k, 340 + k));
+    end
+    model.wait_acks("invalidations while bank 2 is full");
+    for (int k = 0; k < 4; k++)
+      model.request(k % 2, lines[first + k]);
+    model.wait_cycles(50);
+
+    // Release every fill, then ask for each line again
+    $display("[%0.1f ns] full: releasing the fills", $realtime);
+    model.hold_fills = 0;
+    model.release_all_fills(40);
+    model.wait_idle("release of a full bank", 20000);
+    for (int k = 0; k < 4; k++)
+      model.expect_misses(lines[first + k], 2, "line invalidated while its fill was held");
+    for (int k = 0; k < 40; k++)
+      model.request(k % 2, lines[k]);
+    model.wait_idle("hits after the release");
+    for (int k = 0; k < 40; k++)
+      if (k < first || k >= first + 4)
+        model.expect_misses(lines[k], 1, "line of a full bank after its fill");
+
+    // Merge onto four lines until the target rows run out
+    $display("[%0.1f ns] full: merges onto four lines with fills held", $realtime);
+    model.hold_fills = 1;
+    for (int k = 0; k < 4; k++)
+      merged[k] = model.make_line(2'd2, 64 + k, 400 + k);
+    for (int r = 0; r < 50; r++)
+      for (int k = 0; k < 4; k++)
+        model.request((r + k) % 2, merged[k]);
+    wait_stall("target rows", accepted);
+    for (int k = 0; k < 4; k++)
+      model.expect_misses(merged[k], 1, "line with many merged requests");
+
+    // Release them while new misses queue behind the answers
+    model.hold_fills = 0;
+    model.release_all_fills(0);
+    for (int k = 0; k < 16; k++)
+      model.request(k % 2, model.make_line(2'd2, 112 + k, 450 + k));
+    model.wait_idle("release of the merged requests", 20000);
+  endtask
+
+  // An invalidation racing a fill through the pipeline
+
+  task automatic test_inv_race();
+    logic [38:0] line;
+    longint      fill_edge;
+    int          index;
+    int unsigned version;
+
+    index = 0;
+    for (int offset = -10; offset <= 20; offset++) begin
+      line = model.make_line(2'(index), 40 + index, 500 + index);
+      model.hold_fills = 1;
+      model.request(index % 2, line);
+      model.wait_misses(line, 1, "miss of the raced line");
+      model.hold_fills = 0;
+
+      // Place the fill and the invalidation, and look the line up every cycle around them
+      fill_edge = model.cycle + 20;
+      if (model.release_fill(line, fill_edge) != 1)
+        model.fail("bench fault: no held fill to race");
+      model.invalidate_at(line, fill_edge + offset);
+      for (longint when = fill_edge - 12; when <= fill_edge + 30; when++)
+        model.request_at(int'(when % 2), line, when);
+      model.wait_idle($sformatf("race at offset %0d", offset));
+      if (!model.fill_arrived_at(line, fill_edge) || model.last_inv_arrival != fill_edge + offset)
+        model.fail($sformatf("bench fault: race at offset %0d not placed (invalidation at %0d from the fill)",
+                             offset, model.last_inv_arrival - fill_edge));
+
+      // The line must now hold the version written before the invalidation
+      version = model.version_of(line);
+      model.request((index + 1) % 2, line);
+      model.wait_idle("lookup after the race");
+      $display("[%0.1f ns] inv_race: offset %0d, %0d miss requests for the line, version %0d", $realtime, offset,
+               model.misses_of(line), version);
+      index++;
+    end
+  endtask
+
+  // Ring access
+
+  task automatic test_ring();
+    logic [31:0]  value;
+    logic [38:0]  line;
+    logic [6:0]   last_id;
+    int           seq;
+    int           seq_busy;
+    ring_result_t result;
+    ring_result_t result_busy;
+
+    // Registers
+    $display("[%0.1f ns] ring: registers", $realtime);
+    model.ring_read(REG_ID, "ID", value);
+    if (value !== 32'h524C_4301)
+      model.fail($sformatf("ID read %h", value));
+    model.ring_read(REG_SCRATCH, "SCRATCH after reset", value);
+    model.ring_write(REG_SCRATCH, 32'ha5a5_5a5a, "SCRATCH write");
+    model.ring_read(REG_SCRATCH, "SCRATCH read", value);
+    model.ring_write(REG_SCRATCH, 32'hffff_ffff, "SCRATCH write");
+    model.ring_read(REG_SCRATCH, "SCRATCH read", value);
+    model.ring_write(REG_SCRATCH, 32'h0000_0001, "SCRATCH write");
+    model.ring_read(REG_SCRATCH, "SCRATCH read", value);
+    model.ring_read(REG_CONTROL, "CONTROL", value);
+    model.ring_write(REG_CONTROL, 32'h0, "CONTROL write 0");
+    model.ring_read(REG_ERROR, "ERROR after reset", value);
+
+    // Flush over the ring, seen as a miss of a resident line
+    line = model.make_line(2'd1, 7, 600);
+    model.request(0, line);
+    model.wait_idle("line before the flush");
+    model.ring_write(REG_CONTROL, 32'h1, "CONTROL flush");
+    model.ring_read(REG_CONTROL, "CONTROL after flush", value);
+    model.request(1, line);
+    model.wait_idle("line after the flush");
+    model.expect_misses(line, 2, "request after a flush over the ring");
+
+    // Drop a fill for an idle slot, then read and clear ERROR
+    $display("[%0.1f ns] ring: dropped fills", $realtime);
+    model.inject_fill(7'h23);
+    model.wait_idle("fill for an idle slot");
+    model.ring_read(REG_ERROR, "ERROR after one dropped fill", value);
+    if (value[0] !== 1'b1 || value[15:8] !== 8'd1 || value[22:16] !== 7'h23)
+      model.fail($sformatf("ERROR after one dropped fill reads %h", value));
+    model.ring_write(REG_ERROR, 32'hffff_fffe, "ERROR write without bit 0");
+    model.ring_read(REG_ERROR, "ERROR kept", value);
+    model.ring_write(REG_ERROR, 32'h1, "ERROR clear");
+    model.ring_read(REG_ERROR, "ERROR cleared", value);
+    if (value[0] !== 1'b0 || value[15:8] !== 8'd0)
+      model.fail($sformatf("ERROR after clear reads %h", value));
+
+    // Repeat a fill for a slot already filled
+    model.dup_fill_percent = 100;
+    line = model.make_line(2'd3, 8, 601);
+    model.request(0, line);
+    model.wait_idle("fill sent twice");
+    model.dup_fill_percent = 0;
+    model.ring_read(REG_ERROR, "ERROR after a repeated fill", value);
+    if (value[15:8] !== 8'd1)
+      model.fail($sformatf("ERROR after a repeated fill reads %h", value));
+
+    // Saturate the count
+    for (int k = 0; k < 260; k++) begin
+      last_id = 7'(k * 37);
+      model.inject_fill(last_id);
+    end
+    model.wait_idle("many dropped fills");
+    model.ring_read(REG_ERROR, "ERROR saturated", value);
+    if (value[15:8] !== 8'd255 || value[22:16] !== last_id)
+      model.fail($sformatf("ERROR after 261 dropped fills reads %h", value));
+    model.ring_write(REG_ERROR, 32'h1, "ERROR clear");
+    model.ring_read(REG_ERROR, "ERROR cleared", value);
+
+    // Addresses that are not registers
+    $display("[%0.1f ns] ring: errors, pass-through and the busy rule", $realtime);
+    model.ring_access(CMD_READ, 8'h04, 32'h0, "read of address 04", result);
+    model.ring_access(CMD_READ, 8'hff, 32'h0, "read of address ff", result);
+    model.ring_access(CMD_WRITE, 8'h10, 32'hdead_beef, "write of address 10", result);
+    model.ring_access(CMD_WRITE, 8'h80, 32'h1, "write of address 80", result);
+    if (result.cmd !== CMD_ERROR)
+      model.fail("write of address 80 not answered with an error frame");
+
+    // Frames for other nodes and answer frames go past
+    @(negedge ring_clk);
+    for (int k = 0; k < 24; k++)
+      model.ring_frame({2'(k % 4), 6'(1 + k * 5), 8'(k * 11), 32'(k) * 32'h0101_0101});
+    model.ring_frame({CMD_RESPONSE, 6'd0, REG_SCRATCH, 32'h1111_2222});
+    model.ring_frame({CMD_ERROR, 6'd0, REG_ID, 32'h3333_4444});
+    model.ring_frame({CMD_READ, 6'd63, REG_ID, 32'h0});
+    model.wait_ring_idle("pass-through");
+
+    // A second access while one is held leaves as an error frame in its own slot
+    model.ring_write(REG_SCRATCH, 32'h0bad_cafe, "SCRATCH before the busy test");
+    @(negedge ring_clk);
+    seq = model.ring_frame_access(CMD_READ, REG_SCRATCH, 32'h0);
+    seq_busy = model.ring_frame_access(CMD_WRITE, REG_SCRATCH, 32'h5555_5555);
+    model.ring_wait_result(seq, "access held", result);
+    model.ring_wait_result(seq_busy, "access refused", result_busy);
+    if (!result_busy.busy)
+      model.fail("a second access while one was held was not refused");
+    model.ring_read(REG_SCRATCH, "SCRATCH after the refused write", value);
+
+    // The answer waits for a free slot
+    @(negedge ring_clk);
+    seq = model.ring_frame_access(CMD_READ, REG_ID, 32'h0);
+    for (int k = 0; k < 30; k++)
+      model.ring_frame({CMD_WRITE, 6'(2 + k % 40), 8'(k), 32'(k)});
+    model.ring_wait_result(seq, "answer behind a stream of frames", result);
+
+    // Accesses back to back, each sent as soon as the previous answer is seen
+    for (int k = 0; k < 6; k++) begin
+      model.ring_write(REG_SCRATCH, 32'(k) * 32'h1357_9bdf, "back-to-back write");
+      model.ring_read(REG_SCRATCH, "back-to-back read", value);
+    end
+
+    // Ring accesses while the core is busy
+    model.line_pool.delete();
+    for (int k = 0; k < 8; k++)
+      model.line_pool.push_back(model.make_line(2'(k), 60 + k, 610 + k));
+    model.request_percent = '{60, 60};
+    model.inv_per_mille = 30;
+    model.random_traffic = 1;
+    for (int k = 0; k < 10; k++) begin
+      model.ring_write(REG_SCRATCH, 32'(k) ^ 32'hc0de_0000, "write under traffic");
+      model.ring_read(REG_SCRATCH, "read under traffic", value);
+      model.ring_read(REG_ID, "ID under traffic", value);
+    end
+    model.random_traffic = 0;
+  endtask
+
+  // Core reset alone
+
+  task automatic check_post_reset_start(input logic [38:0] line_a, input logic [38:0] line_b,
+                                        input int misses_a, input int misses_b, input string what);
+    logic [38:0] absent;
+    absent = model.make_line(2'd3, 99, 790);
+
+    // Queue traffic so that each transfer leaves in the first cycle its credit allows
+    model.request(0, line_a);
+    model.request(1, line_b);
+    model.request(0, line_b);
+    model.invalidate(absent);
+    model.wait_idle(what);
+    model.expect_misses(line_a, misses_a, $sformatf("%s: first request after core reset", what));
+    model.expect_misses(line_b, misses_b, $sformatf("%s: first request after core reset", what));
+    $display("[%0.1f ns] core_reset: %s: first credits in cycles %0d/%0d/%0d after reset", $realtime, what,
+             model.first_req_credit[0], model.first_req_credit[1], model.first_inv_credit);
+  endtask
+
+  task automatic test_core_reset();
+    logic [38:0] line_a;
+    logic [38:0] line_b;
+    logic [31:0] value;
+    int          seq;
+    ring_result_t result;
+
+    // Traffic, registers set, lines resident
+    line_a = model.make_line(2'd0, 70, 700);
+    line_b = model.make_line(2'd3, 71, 701);
+    model.request(0, line_a);
+    model.request(1, line_b);
+    model.wait_idle("lines before core reset");
+    model.ring_write(REG_SCRATCH, 32'h1234_5678, "SCRATCH before core reset");
+    model.inject_fill(7'h45);
+    model.wait_idle("dropped fill before core reset");
+    model.ring_read(REG_ERROR, "ERROR before core reset", value);
+    model.line_pool.delete();
+    for (int k = 0; k < 8; k++)
+      model.line_pool.push_back(model.make_line(2'(k), 72 + k, 710 + k));
+    model.request_percent = '{70, 70};
+    model.inv_per_mille = 40;
+    model.random_traffic = 1;
+    model.wait_cycles(400);
+
+    // Reset the core in mid-traffic while other nodes' frames pass on the ring
+    $display("[%0.1f ns] core_reset: reset in mid-traffic", $realtime);
+    @(negedge ring_clk);
+    for (int k = 0; k < 12; k++)
+      model.ring_frame({CMD_WRITE, 6'(5 + k), 8'(k), 32'(k) * 32'h0011_0011});
+    model.random_traffic = 0;
+    assert_core_reset();
+    repeat (12) @(posedge core_clk);
+    model.inject_fill(7'h11);
+    repeat (13) @(posedge core_clk);
+    release_core_reset();
+    check_post_reset_start(line_a, line_b, 2, 2, "reset in mid-traffic");
+    model.ring_read(REG_SCRATCH, "SCRATCH after core reset", value);
+    model.ring_read(REG_ERROR, "ERROR after core reset", value);
+
+    // A ring read that starts and ends within a core reset gets an error frame
+    $display("[%0.1f ns] core_reset: ring read during core reset", $realtime);
+    model.ring_write(REG_SCRATCH, 32'h0f0f_0f0f, "SCRATCH before the second core reset");
+    assert_core_reset();
+    repeat (40) @(posedge core_clk);
+    model.ring_access(CMD_READ, REG_SCRATCH, 32'h0, "ring read during core reset", result);
+    if (!result.answered || result.cmd != CMD_ERROR)
+      model.fail($sformatf("ring read during core reset answered %0d with cmd %0d, expected an error frame",
+                           result.answered, result.cmd));
+    release_core_reset();
+    check_post_reset_start(line_a, line_b, 3, 3, "after a long core reset");
+
+    // A ring read that a core reset meets must still be answered
+    @(negedge ring_clk);
+    seq = model.ring_frame_access(CMD_READ, REG_SCRATCH, 32'h0);
+    repeat (2) @(negedge ring_clk);
+    assert_core_reset();
+    repeat (30) @(posedge core_clk);
+    release_core_reset();
+    model.ring_wait_result(seq, "ring read met by a core reset", result);
+    if (!result.answered)
+      model.fail("ring read met by a core reset got no answer");
+    wait_core_ready();
+
+    // Ring reads around the end of a core reset, one ring cycle apart
+    for (int k = -3; k <= 4; k++) begin
+      assert_core_reset();
+      repeat (40) @(posedge core_clk);
+      @(negedge ring_clk);
+      seq = model.ring_frame_access(CMD_READ, REG_ID, 32'h0, model.ring_cycle + 8);
+      #(67.0 - 10.0 * k);
+      release_core_reset();
+      model.ring_wait_result(seq, $sformatf("ring read %0d ring cycles after core reset", k), result);
+      $display("[%0.1f ns] core_reset: ring read %0d ring cycles from the end of a core reset: cmd %0d", $realtime, k, result.cmd);
+      wait_core_ready();
+    end
+    check_post_reset_start(line_a, line_b, 4, 4, "after ring reads at reset");
+
+    // Repeated core resets under random traffic on both sides
+    $display("[%0.1f ns] core_reset: resets under random traffic", $realtime);
+    model.ring_traffic = 1;
+    model.dup_fill_percent = 3;
+    for (int k = 0; k < 3; k++) begin
+      model.random_traffic = 1;
+      model.wait_cycles(600 + 97 * k);
+      pulse_core_reset(15 + 10 * k);
+      wait_core_ready();
+    end
+    model.random_traffic = 0;
+    model.dup_fill_percent = 0;
+    model.ring_traffic = 0;
+  endtask
+
+  // Ring reset alone
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    longint      first_edge;
+    int          seq;
+    ring_result_t result;
+
+    // Registers set, core traffic running
+    model.ring_write(REG_SCRATCH, 32'hdead_beef, "SCRATCH before ring reset");
+    model.inject_fill(7'h52);
+    model.wait_idle("dropped fill before ring reset");
+    model.line_pool.delete();
+    for (int k = 0; k < 8; k++)
+      model.line_pool.push_back(model.make_line(2'(k), 80 + k, 800 + k));
+    model.request_percent = '{70, 70};
+    model.inv_per_mille = 40;
+    model.dup_fill_percent = 0;
+    model.random_traffic = 1;
+    model.wait_cycles(300);
+
+    // Reset the ring with an access in progress, which is lost
+    $display("[%0.1f ns] ring_reset: reset with an access in progress", $realtime);
+    @(negedge ring_clk);
+    seq = model.ring_frame_access(CMD_READ, REG_SCRATCH, 32'h0);
+    for (int k = 0; k < 6; k++)
+      model.ring_frame({CMD_READ, 6'(9 + k), 8'(k), 32'h0});
+    repeat (2) @(negedge ring_clk);
+    #1.2;
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    #6.0;
+    ring_rst_n = 1'b1;
+    model.ring_wait_result(seq, "access in progress at ring reset", result);
+    if (result.answered)
+      model.fail("access in progress at ring reset was answered");
+    repeat (6) @(negedge ring_clk);
+    model.ring_read(REG_SCRATCH, "SCRATCH after ring reset", value);
+    model.ring_read(REG_ERROR, "ERROR after ring reset", value);
+
+    // One access in each of the first ring cycles after the reset
+    for (int k = 0; k <= 5; k++) begin
+      @(negedge ring_clk);
+      seq = model.ring_frame_access(CMD_READ, REG_SCRATCH, 32'h0, model.ring_cycle + 3 + k);
+      model.ring_frame({CMD_WRITE, 6'd17, 8'(k), 32'(k)}, model.ring_cycle + 4 + k);
+      #1.2;
+      ring_rst_n = 1'b0;
+      @(negedge ring_clk);
+      #6.0;
+      ring_rst_n = 1'b1;
+      first_edge = model.ring_cycle + 1;
+      model.ring_wait_result(seq, $sformatf("access in ring cycle %0d after ring reset", k), result);
+      $display("[%0.1f ns] ring_reset: access in ring cycle %0d after reset: answered %0d cmd %0d data %h",
+               $realtime, k, result.answered, result.cmd, result.data);
+      if (k >= 3 && !result.answered)
+        model.fail($sformatf("access in ring cycle %0d after ring reset got no answer", k));
+      repeat (4) @(negedge ring_clk);
+    end
+
+    // Registers kept through the ring resets
+    model.ring_read(REG_SCRATCH, "SCRATCH kept", value);
+    if (value !== 32'hdead_beef)
+      model.fail($sformatf("SCRATCH after ring resets reads %h", value));
+    model.ring_read(REG_ERROR, "ERROR kept", value);
+    if (value[0] !== 1'b1 || value[22:16] !== 7'h52)
+      model.fail($sformatf("ERROR after ring resets reads %h", value));
+    model.random_traffic = 0;
+  endtask
+
+  // Throughput and latency
+
+  task automatic preload_pool();
+    model.line_pool.delete();
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 16; s++)
+        model.line_pool.push_back(model.make_line(2'(b), s, 900 + 16 * b + s));
+    for (int k = 0; k < model.line_pool.size(); k++)
+      model.request(k % 2, model.line_pool[k]);
+    model.wait_idle("preload");
+  endtask
+
+  task automatic measure(input int warmup, input int window, output longint responses, output longint hits,
+                         output longint fills);
+    longint responses_start;
+    longint hits_start;
+    longint fills_start;
+    model.wait_cycles(warmup);
+    responses_start = model.responses_total[0] + model.responses_total[1];
+    hits_start = model.hits_total;
+    fills_start = model.fills_total;
+    model.wait_cycles(window);
+    responses = model.responses_total[0] + model.responses_total[1] - responses_start;
+    hits = model.hits_total - hits_start;
+    fills = model.fills_total - fills_start;
+  endtask
+
+  task automatic test_workload();
+    logic [38:0] lines [4];
+    int          latency;
+    int          worst;
+    longint      responses;
+    longint      hits;
+    longint      fills;
+
+    // Single hits on an idle endpoint
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = model.make_line(2'(b), 20 + b, 950 + b);
+      model.request(b % 2, lines[b]);
+    end
+    model.wait_idle("latency preload");
+    worst = 0;
+    for (int b = 0; b < 4; b++)
+      for (int c = 0; c < 2; c++) begin
+        model.wait_cycles(40);
+        model.request(c, lines[b]);
+        model.wait_idle("single hit");
+        latency = model.last_latency[c];
+        $display("[%0.1f ns] workload: hit latency bank %0d client %0d: %0d cycles", $realtime, b, c, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // Hits on both clients every cycle
+    preload_pool();
+    model.fresh_percent = 0;
+    model.request_percent = '{100, 100};
+    model.random_traffic = 1;
+    measure(500, 4000, responses, hits, fills);
+    model.random_traffic = 0;
+    model.wait_idle("hit stream");
+    $display("[%0.1f ns] workload: %0d responses, %0d hits in 4000 cycles", $realtime, responses, hits);
+    $display("FIGURE hit_lines_per_kcycle %0d", responses / 4);
+
+    // Misses to distinct lines, each filled 64 cycles after its miss request
+    model.fresh_percent = 100;
+    model.random_traffic = 1;
+    measure(500, 4000, responses, hits, fills);
+    model.random_traffic = 0;
+    model.wait_idle("miss stream");
+    $display("[%0.1f ns] workload: %0d fills, %0d responses in 4000 cycles", $realtime, fills, responses);
+    $display("FIGURE fill_installs_per_kcycle %0d", fills / 4);
+  endtask
+
+  task automatic test_mixed();
+    longint responses;
+    longint hits;
+    longint fills;
+    preload_pool();
+    model.fresh_percent = 50;
+    model.request_percent = '{100, 100};
+    model.random_traffic = 1;
+    measure(500, 4000, responses, hits, fills);
+    model.random_traffic = 0;
+    model.wait_idle("mixed stream");
+    $display("[%0.1f ns] mixed: %0d responses, %0d hits, %0d fills in 4000 cycles", $realtime, responses, hits, fills);
+    $display("FIGURE mixed_hit_lines_per_kcycle %0d", hits / 4);
+    $display("FIGURE mixed_fill_installs_per_kcycle %0d", fills / 4);
+  endtask
+
+endmodule
