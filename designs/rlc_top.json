@@ -66,7 +66,28 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rlc_tb",
+    "files": [
+      "tb/rlc_tb_pkg.sv",
+      "tb/rlc_ref_model.sv",
+      "tb/rlc_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=full",
+      "+test=inv_race",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload",
+      "+test=mixed"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
