@@ -333,13 +333,18 @@ only the other two tracks, and a routing blockage covers each reserved track
 from edge to edge, so that no off-track jog or via of the bank lands on it.
 
 The power grid has M1 and M2 rails, M5 straps of 0.12 um (a VDD and VSS pair
-every 5.376 um, crossing the SRAMs and taking their M4 supply pins), and the
+every 2.688 um, crossing the SRAMs and taking their M4 supply pins), and the
 M6 pads that are the bank's supply pins. A pad is a single 0.032 um track,
 because M6 allows a wide wire only at 0.072 um spacing, which does not fit
 between two reserved tracks. Each net takes both free tracks of one period,
-and a group of two VDD and two VSS pads repeats every 5.376 um from
-y = 2.704 um (24 groups). The static drop of this grid has not been analysed
-yet.
+and a group of two VDD and two VSS pads repeats every 2.688 um from
+y = 1.360 um (48 groups). Both pitches are half the platform's, because the
+bank's share of the static drop is 0.5%. At 5.376 um the placed bank read a
+drop of 1.28% (VDD) and 1.51% (VSS), and at 2.688 um 0.66% and 0.64%, in the
+layout tool's estimate at SS with its default activity and no clock tree
+(run 004). The pins still over 0.5% (8 on VDD, 5 on VSS) are the clock gates
+of the fill lines and of the response register, which drive all their flops
+until the clock tree is built, and cells next to them.
 
 Each flip-flop but the synchronizer stages is swapped for its scan twin
 (SDFH) after the floorplan. After global placement the flops are cut into 16

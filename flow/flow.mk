@@ -84,8 +84,8 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place.hash
 	@echo "placement: rlc_bank"
 	rm -f $@ $(BANK_RESULTS)/3_place.def
 	@$(BANK_ORFS) do-place > $(BANK_BUILD)/place.log 2>&1 || { tail -20 $(BANK_BUILD)/place.log; exit 1; }
-	@grep -E "^Scan chains|^Scan enable" $(BANK_BUILD)/place.log
-	@head -2 $(BANK_REPORTS)/3_place_setup.rpt
+	@grep -E "^Scan chains|^Scan enable|^Net  |^Percentage drop" $(BANK_BUILD)/place.log
+	@head -3 $(BANK_REPORTS)/3_place_setup.rpt
 
 # Checks of the placed bank
 bank-check: $(BANK_RESULTS)/3_place.odb

@@ -43,11 +43,11 @@ export BANK_PIN_LENGTH = 0.5
 # Power grid
 export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(BANK_FLOW_DIR)/pads.tcl
-export BANK_STRAP_PITCH = 5.376
+export BANK_STRAP_PITCH = 2.688
 export BANK_STRAP_OFFSET = 0.3
 export BANK_STRAP_WIDTH = 0.12
 export BANK_STRAP_SPACING = 0.072
-export BANK_PAD_PITCH = 5.376
+export BANK_PAD_PITCH = 2.688
 
 # Scan
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl

@@ -12,6 +12,14 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $reports/3_place_drv.rpt
 check_setup -verbose > $reports/3_place_check_setup.rpt
 
+# Estimate the static drop at SS
+# The estimate takes the tool's default activity and no clock tree, so a clock gate still drives all of its
+# flops. It is reported, not judged.
+foreach net {VDD VSS} voltage {0.63 0.0} {
+    set_pdnsim_net_voltage -net $net -voltage $voltage -corner slow
+    analyze_power_grid -net $net -corner slow -source_type FULL -voltage_file $reports/3_place_ir_$net.csv
+}
+
 # Write the placed layout for the checks that read DEF
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v
