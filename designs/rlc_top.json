@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/rlc_ref_model.sv",
   "macros": [
     "rlc_bank",
     "fakeregfile_128x64",
