@@ -50,6 +50,30 @@ passes, the placed netlist is proved equal to the RTL, and the SLVT share is
 5.1%. Hold reads -10.5 ps at FF with ideal clocks, on the scan inputs as
 before.
 
+The worst paths at SS after this run::
+
+    in_fill_data[237]$_DFF_P_/QN (rlc_bank) scan_out[2] (output)                   20.43
+    in_fill_data[101]$_DFF_P_/QN (rlc_bank) scan_out[0] (output)                   38.31
+    u_data_path.rsp_data[124]$_DFF_P_/QN (rlc_bank) rsp_data[124] (output)                 47.12
+
+The first two are chain ends, whose last flop stands up to about 100 um from
+its ``scan_out`` pin in the middle of the port edge. The worst paths inside the
+bank, for the RTL's authors:
+
+==========================================  =======================================  ========
+Start                                       End                                      Slack
+==========================================  =======================================  ========
+u_pending_fills.match_line[2][5]            u_credits.free_rows[7]                   +60.6 ps
+u_target_store.d_read_row[1]                u_target_store.offered_row[1]            +69.3 ps
+u_issue.c_line[29]                          u_credits.free_entries[3]                +79.1 ps
+u_target_store.u_target.u_macro/rd_out[25]  u_pending_fills.offered_entry[0]         +96.2 ps
+==========================================  =======================================  ========
+
+The equivalence step was also run once on a bad netlist: a copy of the placed
+netlist with one AND2 cell (``_31322_``) turned into an OR2. It was refused as
+not equivalent (exit 1) after 13 minutes on 8 threads, against 13 s for the
+true netlist, so it is not part of CI.
+
 Not done or not checked
 -----------------------
 
