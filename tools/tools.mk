@@ -18,3 +18,4 @@ SIMULATE = poppy sim
 
 # Equivalence of a layout netlist with the RTL: tools/equivalence.sh with the job tools/eqcheck/NAME.yaml
 EQUIVALENCE_RUN = $(TOOLS_DIR)/equivalence.sh
+EQUIVALENCE_JOBS = $(TOOLS_DIR)/eqcheck
