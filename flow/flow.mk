@@ -106,7 +106,7 @@ bank-sdc: $(BANK_RESULTS)/3_place.odb
 
 bank-equivalence: $(BANK_RESULTS)/3_place.odb
 	@EQ_TOP=rlc_bank EQ_PARAMETERS="$(BANK_PARAMETERS)" EQ_REMOVED_PORTS=scan_out EQ_THREADS=$(FLOW_THREADS) \
-	    $(EQUIVALENCE_RUN) $(TOOLS_DIR)/eqcheck/rlc_bank.yaml $(BANK_BUILD)/equivalence $(BANK_RESULTS)/3_place.v \
+	    $(EQUIVALENCE_RUN) $(EQUIVALENCE_JOBS)/rlc_bank.yaml $(BANK_BUILD)/equivalence $(BANK_RESULTS)/3_place.v \
 	    $(dir $(BANK_NETLIST))stages $(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS) -- $(BANK_RTL)
 
 bank-early: $(BANK_RESULTS)/3_place.odb
