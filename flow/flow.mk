@@ -39,7 +39,7 @@ BANK_FLOORPLAN_INPUTS = $(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) $(addprefix f
     footprint.tcl reserve.tcl geometry.tcl pins.tcl macros.tcl pdn.tcl pads.tcl scan_swap.tcl)
 BANK_PLACE_INPUTS = $(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) flow/rlc_bank/scan_stitch.tcl flow/rlc_bank/report_place.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-vt bank-check bank-check-test bank-sdc bank-equivalence bank-early top-synth top-early ci-flow clean-bank FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-vt bank-check bank-check-test bank-sdc bank-equivalence bank-image bank-early top-synth top-early ci-flow clean-bank FORCE
 
 bank-synth: $(BANK_NETLIST) bank-vt
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
@@ -108,6 +108,12 @@ bank-equivalence: $(BANK_RESULTS)/3_place.odb
 	@EQ_TOP=rlc_bank EQ_PARAMETERS="$(BANK_PARAMETERS)" EQ_REMOVED_PORTS=scan_out EQ_THREADS=$(FLOW_THREADS) \
 	    $(EQUIVALENCE_RUN) $(EQUIVALENCE_JOBS)/rlc_bank.yaml $(BANK_BUILD)/equivalence $(BANK_RESULTS)/3_place.v \
 	    $(dir $(BANK_NETLIST))stages $(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS) -- $(BANK_RTL)
+
+bank-image: $(BANK_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(BANK_LEFS)" IMAGE_DEF=$(BANK_RESULTS)/3_place.def IMAGE_RESOLUTION=0.15 \
+	    IMAGE_OUT=$(BANK_REPORTS)/3_place.png openroad -exit -no_init scripts/layout_image.tcl > $(BANK_BUILD)/image.log 2>&1 \
+	    || { tail -5 $(BANK_BUILD)/image.log; exit 1; }
+	@echo "picture: $(BANK_REPORTS)/3_place.png"
 
 bank-early: $(BANK_RESULTS)/3_place.odb
 	signoff run -j $(FLOW_THREADS) signoff/rlc_bank.toml --early $(BANK_RESULTS)/3_place.def
