@@ -1,0 +1,80 @@
+# Top layout settings
+
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = rlc_top
+export DESIGN_NICKNAME = rlc_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rlc_top_func.sdc
+export FLOW_SDC_DIR = /opt/signoff
+
+# Macros: the bank's views from its placed database, and the landing-buffer register files
+export TOP_VIEWS ?= $(PROJECT_DIR)/build/rlc_top/views
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/rlc_bank.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.* rlc_bank
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_VIEWS)/rlc_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_VIEWS)/rlc_bank_fast.lib
+
+# Floorplan: outline as derived in doc/plan.rst, section "Top floorplan"
+# The south banks sit 0.032 um above the die edge, because a bank mirrored about x needs that offset to bring
+# its M6 tracks onto the top's M6 track grid, and the spine ends on an M6 track for the north banks.
+export DIE_AREA = 0 0 528.768 359.37
+export CORE_AREA = 0 0 528.768 359.37
+export TOP_CHANNEL = 10.368
+export TOP_SPINE = 100.128
+export TOP_SOUTH_OFFSET = 0.032
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export TOP_LANDING = u_fill\.u_landing_(\d)\.
+export TOP_LANDING_GAP = 4.0
+export TOP_LANDING_EAST_MARGIN = 12.0
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channel.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Crossbar slices under the west banks' slices
+export TOP_SLICE_MEMBERS = {u_pool_\d\.u_slice_(\d)\.} {u_response_\d\.u_response\.data_out\[(\d+)\]}
+export TOP_SLICE_BITS = 128
+export TOP_SLICE_WIDTH = 48.0
+export TOP_CORRIDOR = 36.0
+export TOP_MIDWAY_MEMBERS = u_midway_(\d)\.
+export TOP_MIDWAY_WIDTH = 16.0
+export TOP_MIDWAY_HEIGHT = 24.0
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export TOP_PIN_LENGTH = 0.5
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export TOP_STRAP_PITCH = 10.752
+export TOP_MESH_PITCH = 12.0
+export TOP_BUMP_PITCH = 50.0
+
+# Scan flops and fill bus taps
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export TOP_FILL_TAP_CELL = BUFx4_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_CHAINS = 32
+export TOP_SCAN_CHAIN_LIMIT = 700
+export TOP_SCAN_EXCLUDE = *sync_stage*
+export TOP_SCAN_SLOW_CLOCK = ring_clk
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_place.tcl
