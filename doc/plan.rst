@@ -391,10 +391,19 @@ responses on M4 need 1,060 x 0.048 / 0.6 = 85 um, and the fill bus on M6 needs
 512 x 0.064 / 0.6 = 55 um, which leaves 30 um of M6 (280 tracks) and the M3,
 M5 and M7 jogs for the 414 narrow wires. The spine is therefore 100 um high.
 
-With a bank of 268 um by 134 um (its port edge is the long edge), the die is
-2 x 268 + 10 = 546 um wide and 2 x 134 + 100 = 368 um high. The channel
-between the pairs is 10 um wide, within the limit of 12 um, and the banks
-touch the die's north, south, west and east edges with no gap.
+The bank outline is 259.2 um by 129.6 um (its port edge is the long edge), as
+placed in run 004 and abstracted for the top in runs 005 to 007. The die is
+2 x 259.2 + 10.368 = 528.768 um wide. The channel between the pairs is
+10.368 um wide, within the limit of 12 um. It is a multiple of 1.728 um, the
+least common multiple of the M3, M5 and M7 track pitches and the cell site,
+so the east pair's pins fall on the top's tracks as the west pair's do.
+
+The die is 0.032 + 2 x 129.6 + 100.128 = 359.36 um high, rounded up to
+359.37 um, a whole number of rows. A bank mirrored about x keeps its M6
+tracks on the top's M6 grid only when its lower edge lies half an M6 pitch
+(0.032 um) off that grid, so the south banks sit 0.032 um above the die edge.
+The spine of 100.128 um starts the north banks on the grid, and they end
+0.01 um below the die's north edge. The banks touch the west and east edges.
 
 Power grid
 ----------
