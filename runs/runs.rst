@@ -11,6 +11,9 @@ Run    Stage reached              WNS                  TNS      Hold            
 002    bank synthesis             +2 ps (estimate)     --       not timed            --                   --           16,448 um2 with SRAMs
 003    bank detailed placement    +32.1 ps             0        -10.5 ps (ideal)     0 (trial route)      not routed   33,592 um2 core, 52.8%
 004    bank detailed placement    +20.4 ps             0        -10.5 ps (ideal)     0 (trial route)      not routed   33,592 um2 core, 52.8%
+005    top synthesis              -8 ps (estimate)     --       not timed            --                   --           8,738 um2 own cells
+006    top detailed placement     -23.4 ps             -98 ps   -10.0 ps (ideal)     3,575 global route   not routed   190,023 um2 die
+007    top detailed placement     -34.0 ps             -71 ps   -10.2 ps (ideal)     2,249 global route   not routed   190,023 um2 die, 78%
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -19,8 +22,14 @@ Records:
 * `002-bank-synthesis.rst`_
 * `003-bank-placement.rst`_
 * `004-bank-grid-density.rst`_
+* `005-top-synthesis.rst`_
+* `006-top-placement.rst`_
+* `007-top-congestion.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
 .. _003-bank-placement.rst: 003-bank-placement.rst
 .. _004-bank-grid-density.rst: 004-bank-grid-density.rst
+.. _005-top-synthesis.rst: 005-top-synthesis.rst
+.. _006-top-placement.rst: 006-top-placement.rst
+.. _007-top-congestion.rst: 007-top-congestion.rst
