@@ -43,9 +43,11 @@ set_output_delay {*}$core -max 500 [get_ports {link_miss_valid link_miss_data* l
 set_output_delay {*}$core -min 0 [get_ports {link_miss_valid link_miss_data* link_inv_credit link_ack_*}]
 
 # Scan ports
-set_input_delay {*}$core -max 500 [get_ports {scan_en scan_in*}]
+# They carry no functional data, so they take the least budget that the configuration allows, which leaves the
+# east banks' chain ends their wire to the west edge.
+set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Register ring

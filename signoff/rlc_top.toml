@@ -2,6 +2,10 @@
 include = ["signoff/rlc_top.limits.toml", "signoff/rlc_top_bumps.toml"]
 design = "designs/rlc_top.json"
 
+# The bank's abstract and timing views, written by the top's flow from the bank's latest database
+[vars]
+bank_views = "build/rlc_top/views"
+
 [files]
 synth = "build/rlc_top/synth/rlc_top.v"
 def = "build/rlc_top/results/asap7/rlc_top/base/6_final.def"
@@ -26,9 +30,9 @@ load_ff = 10
 # Hardened bank, placed four times
 [[macro]]
 name = "rlc_bank"
-lef = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank.lef"
+lef = "$bank_views/rlc_bank.lef"
 gds = "build/rlc_bank/results/asap7/rlc_bank/base/6_final.gds"
-lib = { slow = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank_slow.lib", typical = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank_typ.lib", fast = "build/rlc_bank/results/asap7/rlc_bank/base/rlc_bank_fast.lib" }
+lib = { slow = "$bank_views/rlc_bank_slow.lib", fast = "$bank_views/rlc_bank_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
