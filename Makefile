@@ -1,0 +1,40 @@
+# Frascati-RLC
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+
+.PHONY: all bench model ci ci-bank-sources ci-top-sources ci-layout clean
+
+all: bank-place top-place
+
+# Testbench in Verilator, every run
+bench:
+	tb/run.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Sources, testbench and mutants of each level
+CI_SIGNOFF_CORES ?= 5
+ci-bank-sources:
+	signoff run signoff/rlc_bank.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/ci/rlc_bank
+
+ci-top-sources:
+	signoff run signoff/rlc_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/ci/rlc_top
+
+# The bank through global placement with its checks and equivalence, then the early sign-off of both levels
+ci-layout:
+	$(MAKE) ci-flow FLOW_THREADS=4
+	$(MAKE) bank-early top-early FLOW_THREADS=4
+
+# The test command of CI
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-bank-sources ci-top-sources ci-layout
+
+clean:
+	rm -rf build/*
