@@ -44,6 +44,7 @@ module rlc_ref_model #(
   localparam int          RING_TAKE_AT      = 3;
   localparam int          RING_WAIT_LIMIT   = 300;
   localparam int          RING_LOST_LIMIT   = 60;
+  localparam int          INSTALL_MARGIN    = 100;
   localparam real         RING_PERIOD_NS    = 10.0;
   localparam longint      NEVER             = 64'sh3fff_ffff_ffff_ffff;
 
@@ -95,6 +96,7 @@ module rlc_ref_model #(
   typedef struct {
     logic [38:0] line;
     longint      arrived;
+    longint      first_accept;
   } fill_record_t;
 
   typedef struct {
@@ -353,7 +355,7 @@ module rlc_ref_model #(
     return line;
   endfunction
 
-  // Give each count a line of its own, spread over the banks and kept out of sets 0 to 15
+  // Keep fresh lines out of sets 0 to 15, which the throughput runs preload.
   function automatic logic [38:0] fresh_line(input longint count);
     logic [38:0] line;
     logic [1:0]  hash;
@@ -449,7 +451,7 @@ module rlc_ref_model #(
     error_known = 1;
   endfunction
 
-  // Cycle N after the release edge is the one after edge N, so its pulse is registered at edge N + 1
+  // Grant from cycle 16 after the release edge. A pulse in cycle N is registered at edge N + 1.
   function automatic void start_partner_credits();
     for (int i = 0; i < 2; i++)
       for (int k = 0; k < rsp_credit_count[i]; k++)
@@ -750,7 +752,7 @@ module rlc_ref_model #(
     prev_miss_first[line] = first_accept;
   endfunction
 
-  // A second miss needs an invalidation, a flush or a possible eviction in between
+  // Allow a second miss only after an invalidation, a flush or a fill that could have evicted the line.
   function automatic void check_second_miss(input logic [38:0] line);
     longint since;
     bit     pending;
@@ -763,21 +765,40 @@ module rlc_ref_model #(
       return;
     if (flush_inflight || flush_last >= since)
       return;
-    if (other_fill_in_set(line, since))
-      return;
     pending = line_has_miss(line);
     if (pending)
       fail($sformatf("second miss request for line %h while its fill is pending, with no invalidation or flush in between", line));
-    else
+    else if (!could_be_evicted(line, since))
       fail($sformatf("miss request for line %h, which was filled and since neither invalidated, flushed nor evicted", line));
   endfunction
 
-  function automatic bit other_fill_in_set(input logic [38:0] line, input longint since);
-    int set_key;
+  // Count a later fill of another line of the set as an eviction only if it could have been given
+  // the same way before this line was installed, or if three other lines could fill the set.
+  function automatic bit could_be_evicted(input logic [38:0] line, input longint since);
+    int          set_key;
+    longint      filled;
+    logic [38:0] others [$];
+    bit          known;
     set_key = {bank_of(line), line[6:0]};
-    for (int k = 0; k < set_history[set_key].size(); k++)
-      if (set_history[set_key][k].line != line && set_history[set_key][k].arrived >= since)
+    filled = -1;
+    for (int k = 0; k < set_history[set_key].size(); k++) begin
+      if (set_history[set_key][k].line == line) begin
+        filled = set_history[set_key][k].arrived;
+        continue;
+      end
+      known = 0;
+      foreach (others[n])
+        if (others[n] == set_history[set_key][k].line)
+          known = 1;
+      if (!known)
+        others.push_back(set_history[set_key][k].line);
+    end
+    for (int k = 0; k < set_history[set_key].size(); k++) begin
+      if (set_history[set_key][k].line == line || set_history[set_key][k].arrived < since)
+        continue;
+      if (filled < 0 || others.size() >= 3 || set_history[set_key][k].first_accept < filled + INSTALL_MARGIN)
         return 1;
+    end
     return 0;
   endfunction
 
@@ -794,10 +815,10 @@ module rlc_ref_model #(
       $display("[%0d] fill id %h%s", cycle, drove_fill_id, drove_fill_real ? "" : " (no miss outstanding)");
     if (drove_fill_real) begin
       set_key = {bank_of(misses[id].line), misses[id].line[6:0]};
-      set_history[set_key].push_back('{line: misses[id].line, arrived: cycle});
+      set_history[set_key].push_back('{line: misses[id].line, arrived: cycle, first_accept: misses[id].first_accept});
       if (set_history[set_key].size() > 16)
         void'(set_history[set_key].pop_front());
-      fill_log.push_back('{line: misses[id].line, arrived: cycle});
+      fill_log.push_back('{line: misses[id].line, arrived: cycle, first_accept: misses[id].first_accept});
       if (fill_log.size() > 64)
         void'(fill_log.pop_front());
       misses.delete(id);
@@ -950,7 +971,7 @@ module rlc_ref_model #(
       return;
     end
 
-    // Injected fills use free slots; a repeat is sent only in the cycle right after its real fill
+    // Send injected fills in free slots. A repeat goes only in the cycle after its real fill, before the slot can be reused.
     while (inject_queue.size() != 0) begin
       item = inject_queue.pop_front();
       if (item.only_at >= 0 && item.only_at != cycle + 1)
@@ -1022,6 +1043,13 @@ module rlc_ref_model #(
     inject_queue.push_back('{id: id, data: line_data(39'h5a_5a5a_5a5a, 25'h1ff_ffff), only_at: -1});
   endfunction
 
+  function automatic int miss_id_of(input logic [38:0] line);
+    foreach (misses[id])
+      if (misses[id].line == line)
+        return id;
+    return -1;
+  endfunction
+
   // Release every held fill of the line for the given cycle
   function automatic int release_fill(input logic [38:0] line, input longint when);
     int count;
@@ -1070,11 +1098,6 @@ module rlc_ref_model #(
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge core_clk);
-  endtask
-
-  task automatic wait_edge(input longint when);
-    while (cycle < when)
-      @(negedge core_clk);
   endtask
 
   task automatic wait_idle(input string what, input int limit = 20000);
@@ -1175,7 +1198,7 @@ module rlc_ref_model #(
     ring_in_data <= next_ring_data;
   end
 
-  // A frame registered at one ring edge leaves in the out register loaded at the next, so the bench sees it two edges later
+  // Expect each frame two edges after it is sampled. The endpoint registers it at one edge and loads its out register at the next.
   function automatic void ring_step();
     ring_slot_t slot;
     ring_cycle++;
@@ -1189,7 +1212,7 @@ module rlc_ref_model #(
       end
       ring_since = -1;
 
-      // Judge the out register loaded before the reset, then expect it quiet; at power-up it is unknown
+      // Judge the out register loaded before the reset and expect quiet after it. At power-up it is still unknown.
       if (ring_cycle == 1) begin
         void'(next_ring_slot());
       end else if (ring_cycle == ring_reset_edge) begin
@@ -1336,7 +1359,7 @@ module rlc_ref_model #(
       end
       EXPECT_ACCESS: begin
         if (held.valid) begin
-          // An access that arrives while another is held leaves as an error frame in its own slot
+          // Expect an error frame in its own slot
           if (!is_busy_frame(valid, frame, slot.frame))
             fail($sformatf("ring access %h that met a held access not passed on as an error frame (out %b %h)",
                            slot.frame, valid, frame));
@@ -1344,13 +1367,13 @@ module rlc_ref_model #(
           if (slot.seq != 0)
             ring_results[slot.seq] = '{answered: 1, busy: 1, cmd: valid ? frame[47:46] : 2'd0, data: frame[31:0]};
         end else if (last_answer_edge >= slot.sampled - 1 && is_busy_frame(valid, frame, slot.frame)) begin
-          // Arriving with the previous answer, it may count as met by the access held
+          // Accept a refusal next to the previous answer, because the ports do not show when an access stops being held.
           $display("[%0.1f ns] NOTE ring access next to the previous answer refused as busy", $realtime);
           ring_busy_frames++;
           if (slot.seq != 0)
             ring_results[slot.seq] = '{answered: 1, busy: 1, cmd: CMD_ERROR, data: frame[31:0]};
         end else if (slot.optional && valid && frame === slot.frame) begin
-          // An access offered while the slave leaves reset may be passed on instead of taken
+          // Accept an access passed on while the slave leaves reset, because it is not taken then.
           ring_frames_passed++;
           if (slot.seq != 0)
             ring_results[slot.seq] = '{answered: 0, busy: 0, cmd: 0, data: 0};
@@ -1369,7 +1392,7 @@ module rlc_ref_model #(
     endcase
   endfunction
 
-  // Response or error frame in a free slot, for the access held
+  // Answer to the access held
   function automatic void ring_response(input logic [47:0] frame);
     logic [1:0]  cmd;
     logic [31:0] data;

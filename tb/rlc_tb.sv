@@ -117,7 +117,7 @@ module rlc_tb;
     end
   end
 
-  // Start the ring clock at 3.3 ns so that its edges never line up with the core clock's
+  // Start the ring clock at 3.3 ns, so that its edges never meet the core clock's.
   initial begin
     #3.3;
     forever begin
@@ -128,7 +128,7 @@ module rlc_tb;
     end
   end
 
-  // Scan inputs are ignored in functional mode
+  // Drive noise on the scan inputs, which functional mode ignores
   always @(posedge core_clk)
     if (scan_noise)
       scan_in <= {$urandom(), $urandom(), $urandom()};
@@ -167,17 +167,6 @@ module rlc_tb;
 
   task automatic wait_core_ready();
     model.wait_cycles(60);
-  endtask
-
-  // Assert the ring reset and release it 1 ns after the edge before the returned one
-  task automatic pulse_ring_reset(input int hold, output longint first_edge);
-    @(negedge ring_clk);
-    #1.2;
-    ring_rst_n = 1'b0;
-    repeat (hold) @(negedge ring_clk);
-    #6.0;
-    ring_rst_n = 1'b1;
-    first_edge = model.ring_cycle + 1;
   endtask
 
   task automatic start_up();
@@ -293,6 +282,7 @@ module rlc_tb;
     logic [38:0] line_h;
     logic [38:0] line_k;
     logic [38:0] spread [8];
+    logic [38:0] busy [12];
     logic [31:0] value;
     longint      when;
 
@@ -436,6 +426,54 @@ module rlc_tb;
     // Read CONTROL and ID
     model.ring_read(REG_CONTROL, "CONTROL", value);
     model.ring_read(REG_ID, "ID", value);
+
+    // Send invalidations in bursts, over four banks and into one bank
+    $display("[%0.1f ns] directed: invalidation bursts", $realtime);
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 8; k++)
+        model.invalidate(model.make_line(2'(k % 4), 60 + round, 1300 + 8 * round + k));
+      model.wait_acks("burst over four banks");
+    end
+    for (int b = 0; b < 4; b++)
+      for (int round = 0; round < 3; round++) begin
+        for (int k = 0; k < 8; k++)
+          model.invalidate(model.make_line(2'(b), 70 + k, 1400 + 32 * b + 8 * round + k));
+        model.wait_acks("burst into one bank");
+      end
+
+    // Queue invalidations behind installs, five at a time so that the last one waits at every place of the router's queue
+    $display("[%0.1f ns] directed: invalidations behind installs", $realtime);
+    for (int b = 0; b < 4; b++)
+      for (int round = 0; round < 8; round++) begin
+        model.hold_fills = 1;
+        for (int k = 0; k < 12; k++) begin
+          busy[k] = model.make_line(2'(b), 80 + k, 7000 + 1024 * b + 16 * round + k);
+          model.request(k % 2, busy[k]);
+        end
+        for (int k = 0; k < 12; k++)
+          model.wait_misses(busy[k], 1, "lines to install");
+        model.hold_fills = 0;
+        for (int k = 0; k < 12; k++)
+          void'(model.release_fill(busy[k], model.cycle + 3 + k));
+        model.wait_cycles(5);
+        for (int k = 0; k < 5; k++)
+          model.invalidate(model.make_line(2'(b), 100 + k, 7500 + 1024 * b + 8 * round + k));
+        model.wait_idle("invalidations behind installs");
+      end
+
+    // Miss and hit once in every set of every bank
+    $display("[%0.1f ns] directed: every set", $realtime);
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++)
+        model.request((b + set) % 2, model.make_line(2'(b), set, 2000 + 128 * b + set));
+    model.wait_idle("miss in every set");
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++)
+        model.request((b + set + 1) % 2, model.make_line(2'(b), set, 2000 + 128 * b + set));
+    model.wait_idle("hit in every set");
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++)
+        model.expect_misses(model.make_line(2'(b), set, 2000 + 128 * b + set), 1, "second request in a set of its own");
   endtask
 
   // Random traffic over a few colliding lines
@@ -490,57 +528,146 @@ module rlc_tb;
              accepted, model.misses.size(), model.send_queue[0].size(), model.send_queue[1].size());
   endtask
 
-  task automatic test_full();
+  // Fill every entry of one bank beside resident lines, with merges onto each entry
+  task automatic fill_entries(input logic [1:0] bank);
+    logic [38:0] resident [40];
     logic [38:0] lines [40];
-    logic [38:0] merged [4];
     longint      accepted;
     int          first;
 
-    // Miss on 40 lines of bank 2, three times each, with every fill held
-    $display("[%0.1f ns] full: misses to 40 lines of bank 2 with fills held", $realtime);
+    $display("[%0.1f ns] full: bank %0d entries", $realtime, bank);
+    for (int k = 0; k < 40; k++) begin
+      resident[k] = model.make_line(bank, k, 3000 + 64 * bank + k);
+      lines[k] = model.make_line(bank, k, 3500 + 64 * bank + k);
+      model.request(k % 2, resident[k]);
+    end
+    model.wait_idle("resident lines");
+    model.wait_cycles(150);
+
+    // Miss on 40 lines, five requests each, with every fill held
     model.hold_fills = 1;
     for (int k = 0; k < 40; k++)
-      lines[k] = model.make_line(2'd2, k, 300 + k);
-    for (int r = 0; r < 3; r++)
-      for (int k = 0; k < 40; k++)
+      for (int r = 0; r < 5; r++)
         model.request(k % 2, lines[k]);
     wait_stall("pending fills", accepted);
     if (model.misses.size() != model.PENDING_FILLS)
-      model.fail($sformatf("bank 2 holds %0d pending fills with 40 lines missing, expected %0d",
-                           model.misses.size(), model.PENDING_FILLS));
-    if (model.responses_total[0] + model.responses_total[1] != 0)
-      model.fail("responses while every fill was held");
+      model.fail($sformatf("bank %0d holds %0d pending fills with 40 lines missing, expected %0d",
+                           bank, model.misses.size(), model.PENDING_FILLS));
 
-    // Invalidate four pending and four absent lines while the bank is full
-    first = model.PENDING_FILLS - 4;
+    // Invalidate four pending and four absent lines while the bank is full, keeping the high entries
+    first = 0;
     for (int k = 0; k < 4; k++) begin
       model.invalidate(lines[first + k]);
-      model.invalidate(model.make_line(2'd2, 100 + k, 340 + k));
+      model.invalidate(model.make_line(bank, 100 + k, 3900 + 8 * bank + k));
     end
-    model.wait_acks("invalidations while bank 2 is full");
+    model.wait_acks("invalidations while the bank is full");
     for (int k = 0; k < 4; k++)
       model.request(k % 2, lines[first + k]);
     model.wait_cycles(50);
 
-    // Release every fill, then ask for each line again
-    $display("[%0.1f ns] full: releasing the fills", $realtime);
+    // Release every fill, with invalidations queued behind the answers, then ask for every line again
     model.hold_fills = 0;
     model.release_all_fills(40);
+    model.wait_cycles(30);
+    for (int k = 0; k < 8; k++)
+      model.invalidate(model.make_line(bank, 104 + k, 3950 + 8 * bank + k));
     model.wait_idle("release of a full bank", 20000);
     for (int k = 0; k < 4; k++)
       model.expect_misses(lines[first + k], 2, "line invalidated while its fill was held");
-    for (int k = 0; k < 40; k++)
+    for (int k = 0; k < 40; k++) begin
       model.request(k % 2, lines[k]);
+      model.request((k + 1) % 2, resident[k]);
+    end
     model.wait_idle("hits after the release");
-    for (int k = 0; k < 40; k++)
+    for (int k = 0; k < 40; k++) begin
+      model.expect_misses(resident[k], 1, "resident line beside an entry of a full bank");
       if (k < first || k >= first + 4)
         model.expect_misses(lines[k], 1, "line of a full bank after its fill");
+    end
+  endtask
+
+  // Install into the other way of a pending line's tag word, with the pending line in every entry
+  task automatic refresh_partners(input logic [1:0] bank);
+    logic [38:0] resident [28];
+    logic [38:0] pending [28];
+    logic [38:0] other [28];
+    logic [38:0] filler [14];
+    int          half;
+
+    $display("[%0.1f ns] full: bank %0d partner tags", $realtime, bank);
+    half = model.PENDING_FILLS / 2;
+    for (int k = 0; k < 2 * half; k++) begin
+      resident[k] = model.make_line(bank, 40 + k, 4000 + 64 * bank + k);
+      pending[k] = model.make_line(bank, 40 + k, 4300 + 64 * bank + k);
+      other[k] = model.make_line(bank, 40 + k, 4600 + 64 * bank + k);
+      model.request(k % 2, resident[k]);
+    end
+    model.wait_idle("resident lines");
+
+    // Take the low entries first with lines of other sets, then the pending lines
+    for (int round = 0; round < 2; round++) begin
+      model.hold_fills = 1;
+      if (round == 1) begin
+        for (int k = 0; k < half; k++) begin
+          filler[k] = model.make_line(bank, 100 + k, 4900 + 64 * bank + k);
+          model.request(k % 2, filler[k]);
+        end
+        for (int k = 0; k < half; k++)
+          model.wait_misses(filler[k], 1, "lines of other sets");
+      end
+      for (int k = round * half; k < (round + 1) * half; k++)
+        model.request(k % 2, pending[k]);
+      for (int k = round * half; k < (round + 1) * half; k++)
+        model.wait_misses(pending[k], 1, "pending lines");
+
+      // Invalidate the resident lines and give their ways to other lines
+      for (int k = round * half; k < (round + 1) * half; k++)
+        model.invalidate(resident[k]);
+      model.wait_acks("invalidations of resident lines");
+      if (round == 1) begin
+        for (int k = 0; k < half; k++)
+          void'(model.release_fill(filler[k], model.cycle + 2 + k));
+        model.wait_cycles(half + 40);
+      end
+      for (int k = round * half; k < (round + 1) * half; k++)
+        model.request(k % 2, other[k]);
+      for (int k = round * half; k < (round + 1) * half; k++)
+        model.wait_misses(other[k], 1, "lines for the freed ways");
+      model.hold_fills = 0;
+
+      // Install the other lines first, then the pending lines
+      for (int k = round * half; k < (round + 1) * half; k++)
+        void'(model.release_fill(other[k], model.cycle + 2 + k - round * half));
+      model.wait_cycles(half + 40);
+      model.release_all_fills(half);
+      model.wait_idle("installs of pending lines");
+
+      // The invalidated lines must miss, and the installed ones keep their data
+      for (int k = round * half; k < (round + 1) * half; k++) begin
+        model.request(k % 2, resident[k]);
+        model.request((k + 1) % 2, other[k]);
+        model.request(k % 2, pending[k]);
+      end
+      model.wait_idle("lookups beside refreshed partner tags");
+      for (int k = round * half; k < (round + 1) * half; k++)
+        model.expect_misses(resident[k], 2, "invalidated line whose way was given to another line");
+    end
+  endtask
+
+  task automatic test_full();
+    logic [38:0] merged [4];
+    longint      accepted;
+
+    for (int b = 0; b < 4; b++) begin
+      fill_entries(2'(b));
+      refresh_partners(2'(b));
+    end
 
     // Merge onto four lines until the target rows run out
     $display("[%0.1f ns] full: merges onto four lines with fills held", $realtime);
     model.hold_fills = 1;
     for (int k = 0; k < 4; k++)
-      merged[k] = model.make_line(2'd2, 64 + k, 400 + k);
+      merged[k] = model.make_line(2'd2, 110 + k, 5400 + k);
     for (int r = 0; r < 50; r++)
       for (int k = 0; k < 4; k++)
         model.request((r + k) % 2, merged[k]);
@@ -552,7 +679,7 @@ module rlc_tb;
     model.hold_fills = 0;
     model.release_all_fills(0);
     for (int k = 0; k < 16; k++)
-      model.request(k % 2, model.make_line(2'd2, 112 + k, 450 + k));
+      model.request(k % 2, model.make_line(2'd2, 112 + k, 5450 + k));
     model.wait_idle("release of the merged requests", 20000);
   endtask
 
@@ -746,8 +873,10 @@ module rlc_tb;
   task automatic test_core_reset();
     logic [38:0] line_a;
     logic [38:0] line_b;
+    logic [38:0] stale_line;
     logic [31:0] value;
     int          seq;
+    int          stale_id;
     ring_result_t result;
 
     // Traffic, registers set, lines resident
@@ -768,6 +897,16 @@ module rlc_tb;
     model.random_traffic = 1;
     model.wait_cycles(400);
 
+    // Make a line resident in every set of every bank
+    model.random_traffic = 0;
+    model.wait_idle("traffic before the set sweep");
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++)
+        model.request((b + set) % 2, model.make_line(2'(b), set, 6000 + 128 * b + set));
+    model.wait_idle("a line in every set");
+    model.random_traffic = 1;
+    model.wait_cycles(200);
+
     // Reset the core in mid-traffic while other nodes' frames pass on the ring
     $display("[%0.1f ns] core_reset: reset in mid-traffic", $realtime);
     @(negedge ring_clk);
@@ -780,6 +919,15 @@ module rlc_tb;
     repeat (13) @(posedge core_clk);
     release_core_reset();
     check_post_reset_start(line_a, line_b, 2, 2, "reset in mid-traffic");
+
+    // Every set of every bank must have been emptied
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++)
+        model.request((b + set + 1) % 2, model.make_line(2'(b), set, 6000 + 128 * b + set));
+    model.wait_idle("a line in every set after the core reset");
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++)
+        model.expect_misses(model.make_line(2'(b), set, 6000 + 128 * b + set), 2, "line resident before the core reset");
     model.ring_read(REG_SCRATCH, "SCRATCH after core reset", value);
     model.ring_read(REG_ERROR, "ERROR after core reset", value);
 
@@ -806,6 +954,24 @@ module rlc_tb;
     if (!result.answered)
       model.fail("ring read met by a core reset got no answer");
     wait_core_ready();
+
+    // Drop a fill of a miss sent before the core reset
+    stale_line = model.make_line(2'd1, 75, 760);
+    model.hold_fills = 1;
+    model.request(0, stale_line);
+    model.wait_misses(stale_line, 1, "miss before a core reset");
+    stale_id = model.miss_id_of(stale_line);
+    pulse_core_reset(20);
+    model.hold_fills = 0;
+    wait_core_ready();
+    model.inject_fill(7'(stale_id));
+    model.wait_idle("fill of a miss from before the core reset");
+    model.ring_read(REG_ERROR, "ERROR after a fill from before the core reset", value);
+    if (value[0] !== 1'b1 || value[15:8] !== 8'd1 || value[22:16] !== 7'(stale_id))
+      model.fail($sformatf("ERROR after a fill of id %h from before the core reset reads %h", stale_id, value));
+    model.request(1, stale_line);
+    model.wait_idle("line of the dropped fill");
+    model.expect_misses(stale_line, 2, "request after a fill from before the core reset was dropped");
 
     // Ring reads around the end of a core reset, one ring cycle apart
     for (int k = -3; k <= 4; k++) begin
