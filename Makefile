@@ -30,7 +30,7 @@ ci-top-sources:
 # The bank through global placement with its checks and equivalence, then the early sign-off of both levels
 ci-layout:
 	$(MAKE) ci-flow FLOW_THREADS=4
-	$(MAKE) bank-early top-early FLOW_THREADS=4
+	$(MAKE) top-views bank-early top-early FLOW_THREADS=4
 
 # The test command of CI
 ci:

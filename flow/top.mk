@@ -15,6 +15,7 @@ TOP_LAYOUT_NETLIST = $(TOP_BUILD)/netlist/rlc_top.v
 # Libraries: every Vt at each corner, the macros last
 TOP_SLOW_LIBS = $(BANK_SYNTH_LIBS)
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(BANK_SYNTH_LIBS))
+TOP_TYPICAL_LIBS = $(subst _SS_,_TT_,$(BANK_SYNTH_LIBS))
 TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(TOP_VIEWS)/rlc_bank_slow.lib
 TOP_LEFS = $(filter-out %/fakeram_256x128.lef %/fakeram7_128x64.lef,$(BANK_LEFS)) \
     $(ASAP7)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/rlc_bank.lef
@@ -55,7 +56,7 @@ $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_PLACE_INPUTS)
 
 # Write the bank's abstract and its timing views, one corner a session
-$(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib $(TOP_VIEWS)/rlc_bank_fast.lib &: $(TOP_STAMPS)/views.hash
+$(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib $(TOP_VIEWS)/rlc_bank_fast.lib $(TOP_VIEWS)/rlc_bank_typical.lib &: $(TOP_STAMPS)/views.hash
 	@echo "views: rlc_bank abstract and timing views from its placed database"
 	@BANK_DB=$(TOP_VIEWS)/rlc_bank_place.odb TOP_VIEWS=$(TOP_VIEWS) \
 	$(PNR_SCRIPT) flow/rlc_top/bank_abstract.tcl > $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
@@ -64,6 +65,9 @@ $(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib $(TOP_VIEWS)/rlc_bank_f
 	$(PNR_SCRIPT) flow/rlc_top/bank_model.tcl >> $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
 	@BANK_DB=$(TOP_VIEWS)/rlc_bank_place.odb BANK_SDC=$(BANK_SDC) TOP_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(ASAP7) \
 	TOP_VIEW_CORNER=fast TOP_VIEW_LIBS="$(TOP_FAST_LIBS) $(BANK_MACRO_LIBS)" \
+	$(PNR_SCRIPT) flow/rlc_top/bank_model.tcl >> $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
+	@BANK_DB=$(TOP_VIEWS)/rlc_bank_place.odb BANK_SDC=$(BANK_SDC) TOP_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(ASAP7) \
+	TOP_VIEW_CORNER=typical TOP_VIEW_LIBS="$(TOP_TYPICAL_LIBS) $(BANK_MACRO_LIBS)" \
 	$(PNR_SCRIPT) flow/rlc_top/bank_model.tcl >> $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
 	@grep -E "^Bank abstract|^Bank timing view|^worst slack" $(TOP_BUILD)/views.log
 

@@ -32,7 +32,7 @@ load_ff = 10
 name = "rlc_bank"
 lef = "$bank_views/rlc_bank.lef"
 gds = "build/rlc_bank/results/asap7/rlc_bank/base/6_final.gds"
-lib = { slow = "$bank_views/rlc_bank_slow.lib", fast = "$bank_views/rlc_bank_fast.lib" }
+lib = { slow = "$bank_views/rlc_bank_slow.lib", typical = "$bank_views/rlc_bank_typical.lib", fast = "$bank_views/rlc_bank_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
