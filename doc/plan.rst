@@ -391,6 +391,14 @@ responses on M4 need 1,060 x 0.048 / 0.6 = 85 um, and the fill bus on M6 needs
 512 x 0.064 / 0.6 = 55 um, which leaves 30 um of M6 (280 tracks) and the M3,
 M5 and M7 jogs for the 414 narrow wires. The spine is therefore 100 um high.
 
+The layer plan follows the wire planning of links of about a thousand wires
+by layer in Cortadella, de San Pedro, Nikitin and Petit, *Physical Aware
+System Level Design for Tiled Hierarchical Chip Multiprocessors* (slides
+"Link width: how many wires?" and "3D Wire Planning"). The four banks, one
+hardened block in two orientations, follow the regular floorplan of the same
+work (slides "Regular floorplan"), which keeps one design effort for every
+copy and the same timing at each.
+
 The bank outline is 259.2 um by 129.6 um (its port edge is the long edge), as
 placed in run 004 and abstracted for the top in runs 005 to 007. The die is
 2 x 259.2 + 10.368 = 528.768 um wide. The channel between the pairs is
