@@ -193,6 +193,7 @@ module rlc_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
     model.core_period_ns = period_ns;
     model.seed_random(seed);
     configure();
