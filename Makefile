@@ -28,9 +28,10 @@ ci-top-sources:
 	signoff run signoff/rlc_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/ci/rlc_top
 
 # The bank through global placement with its checks and equivalence, then the early sign-off of both levels
+# Each step runs alone, since each uses the threads it is given.
 ci-layout:
-	$(MAKE) ci-flow FLOW_THREADS=4
-	$(MAKE) top-views bank-early top-early FLOW_THREADS=4
+	$(MAKE) -j 1 ci-flow FLOW_THREADS=4
+	$(MAKE) -j 1 top-views bank-early top-early FLOW_THREADS=4
 
 # The test command of CI
 ci:

@@ -32,7 +32,7 @@ BANK_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_
     $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
 
 # Layout steps of OpenROAD-flow-scripts, in the bank's build folder
-BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) \
+BANK_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) \
     WORK_HOME=$(abspath $(BANK_BUILD)) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(BANK_DONT_USE)"
 
 BANK_FLOORPLAN_INPUTS = $(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) $(addprefix flow/rlc_bank/, \

@@ -21,7 +21,7 @@ TOP_LEFS = $(filter-out %/fakeram_256x128.lef %/fakeram7_128x64.lef,$(BANK_LEFS)
     $(ASAP7)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/rlc_bank.lef
 
 # Layout steps of OpenROAD-flow-scripts, in the top's build folder
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
     WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(TOP_DONT_USE)" \
     TOP_VIEWS=$(abspath $(TOP_VIEWS))
 
