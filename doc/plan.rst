@@ -278,7 +278,7 @@ The bank is a 1:2 rectangle whose long edge faces the spine (the bottom edge in
 R0). Its core is twice the area of its cells and SRAMs, so that the cells, the
 taps and the SRAMs fill half of it. The die equals the core, because the banks
 touch the top's die edges. Sizes are derived from the synthesis of run 002
-(``runs/002-bank-synthesis.rst``) at the default ``PENDING_FILLS`` of 28.
+(``runs/002-bank-synthesis.rst``) at 28 pending fills, the value first chosen.
 
 =============================================  ==============
 Quantity                                       Value
@@ -296,6 +296,12 @@ rows (0.27 um) and of M4 tracks (0.048 um), so that an SRAM flush with the top
 edge has its M4 pins on track. The outline is 8.8 um narrower and 4.4 um lower
 than the first estimate of 268 um by 134 um, so the top's die becomes 528.4 um
 by 359.2 um by the formula of `Top floorplan`_.
+
+``PENDING_FILLS`` was then set to 24 (run 008), which takes 300 um2 of cells
+off the bank. The outline is kept, so the cells and SRAMs fill 48.1% of the
+core at synthesis. The outline at 50% would be 254.88 um by 127.44 um, which
+takes 4.3 um of width from the channels, and the trial route of run 004
+already read 103% in the tag channel.
 
 The eight data SRAMs stand along the top edge as four mirrored pairs, one pair
 for each 128-bit slice (group 0 and group 1 of that slice). Group 0 is mirrored

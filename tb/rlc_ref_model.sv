@@ -3,7 +3,7 @@
 module rlc_ref_model #(
   parameter int         CLIENT_CREDITS = 8,
   parameter int         INV_CREDITS    = 8,
-  parameter int         PENDING_FILLS  = 28,
+  parameter int         PENDING_FILLS  = 24,
   parameter logic [5:0] RING_NODE      = 6'd0
 ) (
   input  logic         core_clk,

@@ -1,7 +1,7 @@
 // Cache bank partition
 
 module rlc_bank #(
-  parameter int PENDING_FILLS = 28
+  parameter int PENDING_FILLS = 24
 ) (
   input  logic                             core_clk,
   input  logic                             core_rst_n,

@@ -2,7 +2,7 @@
 
 module rlc_fill_buffer #(
   parameter int BANKS = 4,
-  parameter int PENDING_FILLS = 28,
+  parameter int PENDING_FILLS = 24,
   localparam int ENTRY_BITS = $clog2(PENDING_FILLS),
   localparam int FILL_ID_BITS = ENTRY_BITS + 2
 ) (

@@ -1,7 +1,7 @@
 // Remote-line cache endpoint
 
 module rlc_top #(
-  parameter int PENDING_FILLS = 28,
+  parameter int PENDING_FILLS = 24,
   parameter int CLIENT_CREDITS = 8,
   parameter int INV_CREDITS = 8,
   parameter int RING_NODE = 0,
