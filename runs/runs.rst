@@ -14,6 +14,8 @@ Run    Stage reached              WNS                  TNS      Hold            
 005    top synthesis              -8 ps (estimate)     --       not timed            --                   --           8,738 um2 own cells
 006    top detailed placement     -23.4 ps             -98 ps   -10.0 ps (ideal)     3,575 global route   not routed   190,023 um2 die
 007    top detailed placement     -34.0 ps             -71 ps   -10.2 ps (ideal)     2,249 global route   not routed   190,023 um2 die, 78%
+008    bank detailed placement    +38.5 ps             0        -10.8 ps (ideal)     not routed           not routed   33,592 um2 core, 51.8%
+009    top detailed placement     -9.6 ps              -10 ps   -9.9 ps (ideal)      2,715 global route   not routed   190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -25,6 +27,8 @@ Records:
 * `005-top-synthesis.rst`_
 * `006-top-placement.rst`_
 * `007-top-congestion.rst`_
+* `008-pending-fills-24.rst`_
+* `009-top-placement-24.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -33,3 +37,5 @@ Records:
 .. _005-top-synthesis.rst: 005-top-synthesis.rst
 .. _006-top-placement.rst: 006-top-placement.rst
 .. _007-top-congestion.rst: 007-top-congestion.rst
+.. _008-pending-fills-24.rst: 008-pending-fills-24.rst
+.. _009-top-placement-24.rst: 009-top-placement-24.rst
