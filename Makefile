@@ -7,7 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: all bench model ci ci-bank-sources ci-top-sources ci-layout clean
+.PHONY: readme-picture all bench model ci ci-bank-sources ci-top-sources ci-layout clean
 
 all: bank-place top-place
 
@@ -36,6 +36,10 @@ ci-layout:
 # The test command of CI
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-bank-sources ci-top-sources ci-layout
+
+# Small picture of the placed top for the README, committed with this rule as its generator
+readme-picture: top-picture
+	convert $(TOP_BUILD)/3_place.png -resize 640x -colors 64 doc/images/rlc_top_place.png
 
 clean:
 	rm -rf build/*
