@@ -41,7 +41,8 @@ test or run that covers it. Bench runs are named as in
      - high
      - The crossbar is split into four 128-bit slices under the west pair's
        slices, and the spine is about 100 um high.
-     - top global-route congestion and overflow in ``runs/``
+     - top global-route congestion and overflow, runs 007 and 009 (2,715
+       overflowed edges, open)
    * - R4
      - After a core reset alone, entry 0 is allocated again for line B,
        and line A's fill arrives with id 0 and is returned as B.
@@ -65,7 +66,8 @@ test or run that covers it. Bench runs are named as in
      - medium
      - Pools sized from the loop, no midway registers on credit returns,
        and the top's planned size corrected from the first synthesis.
-     - first synthesis in ``runs/``; bench ``test=workload``
+     - top synthesis, runs 005 and 009 (12,844 pool flip-flops);
+       bench ``test=workload``
    * - R7
      - A serial fill handshake of 6 to 8 cycles with one request in flight
        a bank installs only 0.58 fills a cycle.
@@ -114,4 +116,4 @@ test or run that covers it. Bench runs are named as in
      - The top's tree reaches each bank's clock pin early by the bank's
        insertion delay at each corner, and flat timing checks every boundary
        path at SS and FF with 5 ps of hold margin kept in the bank.
-     - flat-timing script in ``make signoff`` (not yet written)
+     - flat-timing script in ``make signoff``, not written yet (open)
