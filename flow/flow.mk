@@ -39,11 +39,16 @@ BANK_FLOORPLAN_INPUTS = $(BANK_NETLIST) $(BANK_SDC) $(BANK_CONFIG) $(addprefix f
     footprint.tcl reserve.tcl geometry.tcl pins.tcl macros.tcl pdn.tcl pads.tcl scan_swap.tcl)
 BANK_PLACE_INPUTS = $(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) flow/rlc_bank/scan_stitch.tcl flow/rlc_bank/report_place.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-vt bank-check bank-check-test bank-sdc bank-equivalence bank-image bank-early top-synth top-early ci-flow clean-bank FORCE
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-views bank-signoff bank-route-check-test bank-vt bank-check bank-check-test bank-sdc bank-equivalence bank-image bank-early top-synth top-early ci-flow clean-bank FORCE
 
 bank-synth: $(BANK_NETLIST) bank-vt
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-final: $(BANK_RESULTS)/6_final.gds
+bank-views: $(BANK_RESULTS)/rlc_bank.lef
 
 # Stamp each stage's inputs
 $(BANK_STAMPS)/synth.hash: FORCE
@@ -86,6 +91,105 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place.hash
 	@$(BANK_ORFS) do-place > $(BANK_BUILD)/place.log 2>&1 || { tail -20 $(BANK_BUILD)/place.log; exit 1; }
 	@grep -E "^Scan chains|^Scan enable|^Net  |^Percentage drop" $(BANK_BUILD)/place.log
 	@head -3 $(BANK_REPORTS)/3_place_setup.rpt
+
+# Layout steps from the clock tree on, with the settings of route.mk
+BANK_ROUTE_CONFIG = flow/rlc_bank/route.mk
+BANK_ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(BANK_ROUTE_CONFIG)) \
+    WORK_HOME=$(abspath $(BANK_BUILD)) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(BANK_DONT_USE)"
+
+# Libraries of one corner (SS, TT or FF), every Vt, the SRAMs last
+bank_corner_libs = $(subst _SS_,_$(1)_,$(BANK_SYNTH_LIBS)) $(BANK_MACRO_LIBS)
+BANK_CORNERS = slow:SS typical:TT fast:FF
+
+BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) $(BANK_SDC) \
+    $(addprefix flow/rlc_bank/, cts_prepare.tcl cts_repair.tcl clock_report.tcl clock_latency.tcl)
+BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/report_route.tcl
+BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/check_reserved.tcl
+BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/report_final.tcl
+BANK_VIEW_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(BANK_SDC) flow/rlc_bank/timing_view.tcl \
+    flow/rlc_bank/clock_latency.tcl \
+    flow/rlc_top/bank_abstract.tcl
+
+$(BANK_STAMPS)/cts.hash: $(BANK_RESULTS)/3_place.odb FORCE
+	@STAMP_VALUES="$(BANK_DONT_USE)" scripts/stamp.sh $@ $(BANK_CTS_INPUTS)
+$(BANK_STAMPS)/grt.hash: $(BANK_RESULTS)/4_cts.odb FORCE
+	@STAMP_VALUES="$(BANK_DONT_USE)" scripts/stamp.sh $@ $(BANK_GRT_INPUTS)
+$(BANK_STAMPS)/route.hash: $(BANK_RESULTS)/5_1_grt.odb FORCE
+	@STAMP_VALUES="$(BANK_DONT_USE)" scripts/stamp.sh $@ $(BANK_ROUTE_INPUTS)
+$(BANK_STAMPS)/final.hash: $(BANK_RESULTS)/5_route.odb FORCE
+	@STAMP_VALUES="$(BANK_DONT_USE)" scripts/stamp.sh $@ $(BANK_FINAL_INPUTS)
+$(BANK_STAMPS)/views.hash: $(BANK_RESULTS)/6_final.gds FORCE
+	@scripts/stamp.sh $@ $(BANK_VIEW_INPUTS)
+
+# Clock tree, SRAM clocks on the register tree, and setup and hold repair at SS and FF
+$(BANK_RESULTS)/4_cts.odb: $(BANK_STAMPS)/cts.hash
+	@echo "clock tree: rlc_bank"
+	rm -f $@
+	@$(BANK_ORFS_ROUTE) do-cts > $(BANK_BUILD)/cts.log 2>&1 || { tail -20 $(BANK_BUILD)/cts.log; exit 1; }
+	@grep -E "^Clock tree|^worst slack|^tns" $(BANK_BUILD)/cts.log
+	@for pair in $(BANK_CORNERS); do corner=$${pair%%:*}; \
+	    BANK_DB=$@ BANK_SDC=$(BANK_SDC) BANK_CORNER=$$corner BANK_LIBS="$(call bank_corner_libs,$${pair##*:})" \
+	    BANK_REPORT=$(BANK_REPORTS)/4_cts_clock_$$corner.rpt PLATFORM_DIR=$(ASAP7) \
+	    $(PNR_SCRIPT) flow/rlc_bank/clock_report.tcl > $(BANK_BUILD)/cts_clock_$$corner.log 2>&1 \
+	        || { tail -20 $(BANK_BUILD)/cts_clock_$$corner.log; rm -f $@; exit 1; }; \
+	    grep -E "^Port registers" $(BANK_BUILD)/cts_clock_$$corner.log; \
+	done
+
+# Global route with timing repair and antenna repair
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_STAMPS)/grt.hash
+	@echo "global route: rlc_bank"
+	rm -f $@
+	@$(BANK_ORFS_ROUTE) do-5_1_grt > $(BANK_BUILD)/grt.log 2>&1 || { tail -20 $(BANK_BUILD)/grt.log; exit 1; }
+	@grep -E "^Total|overflow" $(BANK_BUILD)/grt.log | tail -4
+	@head -4 $(BANK_REPORTS)/5_1_grt_timing.rpt
+
+# Detailed route on M2 to M6 and filler cells, then the check of the reserved M6 tracks
+$(BANK_RESULTS)/5_route.odb: $(BANK_STAMPS)/route.hash
+	@echo "detailed route: rlc_bank"
+	rm -f $@
+	@$(BANK_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BANK_BUILD)/route.log 2>&1 \
+	    || { tail -20 $(BANK_BUILD)/route.log; exit 1; }
+	@grep -E "violations|Total wire length" $(BANK_BUILD)/route.log | tail -3
+	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_bank/check_reserved.tcl > $(BANK_BUILD)/reserved.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(BANK_BUILD)/reserved.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+
+# Final report, DEF, netlist and GDS
+$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef: $(BANK_RESULTS)/6_final.gds
+$(BANK_RESULTS)/6_final.gds: $(BANK_STAMPS)/final.hash
+	@echo "final: rlc_bank"
+	rm -f $@ $(BANK_RESULTS)/6_final.odb
+	@$(BANK_ORFS_ROUTE) do-finish > $(BANK_BUILD)/final.log 2>&1 || { tail -20 $(BANK_BUILD)/final.log; exit 1; }
+	@grep -E "^Final|^Design area" $(BANK_BUILD)/final.log
+	@$(BANK_ORFS_ROUTE) do-gds > $(BANK_BUILD)/gds.log 2>&1 || { tail -20 $(BANK_BUILD)/gds.log; exit 1; }
+	@ls -l $@
+
+# Views for the top: abstract with the reserved M6 tracks open, and one timing view a corner, each in a session of its own
+$(BANK_RESULTS)/rlc_bank.lef $(BANK_RESULTS)/rlc_bank_slow.lib $(BANK_RESULTS)/rlc_bank_typical.lib \
+$(BANK_RESULTS)/rlc_bank_fast.lib &: $(BANK_STAMPS)/views.hash
+	@echo "views: rlc_bank from its final database"
+	@BANK_DB=$(BANK_RESULTS)/6_final.odb TOP_VIEWS=$(BANK_RESULTS) \
+	    $(PNR_SCRIPT) flow/rlc_top/bank_abstract.tcl > $(BANK_BUILD)/views.log 2>&1 || { tail -20 $(BANK_BUILD)/views.log; exit 1; }
+	@for pair in $(BANK_CORNERS); do corner=$${pair%%:*}; \
+	    BANK_DB=$(BANK_RESULTS)/6_final.odb BANK_SPEF=$(BANK_RESULTS)/6_final.spef BANK_SDC=$(BANK_SDC) \
+	    BANK_CORNER=$$corner BANK_LIBS="$(call bank_corner_libs,$${pair##*:})" BANK_VIEWS=$(BANK_RESULTS) \
+	    BANK_REPORT=$(BANK_REPORTS)/6_final_clock_$$corner.rpt \
+	    $(PNR_SCRIPT) flow/rlc_bank/timing_view.tcl >> $(BANK_BUILD)/views.log 2>&1 || { tail -20 $(BANK_BUILD)/views.log; exit 1; }; \
+	done
+	@grep -E "^Bank abstract|^Bank timing view|^Port registers|^worst slack" $(BANK_BUILD)/views.log
+
+# The reserved-track check must refuse a routed bank with one wire on a reserved track
+bank-route-check-test: $(BANK_RESULTS)/5_route.odb
+	@mkdir -p $(BANK_BUILD)/tests
+	@LAYOUT_DB=$< PROBE_DB=$(BANK_BUILD)/tests/reserved_probe.odb $(PNR_SCRIPT) flow/rlc_bank/reserved_probe.tcl \
+	    > $(BANK_BUILD)/tests/reserved_probe.log 2>&1 || { tail -5 $(BANK_BUILD)/tests/reserved_probe.log; exit 1; }
+	@if LAYOUT_DB=$(BANK_BUILD)/tests/reserved_probe.odb $(PNR_SCRIPT) flow/rlc_bank/check_reserved.tcl \
+	    > $(BANK_BUILD)/tests/reserved_check.log 2>&1; then \
+	    echo "FAIL: the reserved-track check passed a wire on a reserved track"; exit 1; fi
+	@grep -E "^FAIL" $(BANK_BUILD)/tests/reserved_check.log && echo "PASS: the reserved-track check refused the probe"
+
+# Whole sign-off of the final layout
+bank-signoff: $(BANK_RESULTS)/6_final.gds
+	signoff run signoff/rlc_bank.toml -j $(FLOW_THREADS)
 
 # Checks of the placed bank
 bank-check: $(BANK_RESULTS)/3_place.odb

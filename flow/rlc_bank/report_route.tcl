@@ -1,0 +1,17 @@
+# Global route timing and congestion
+
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max -digits 1 > $reports/5_1_grt_timing.rpt
+report_tns -max -digits 1 >> $reports/5_1_grt_timing.rpt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.rpt
+report_tns -min -digits 1 >> $reports/5_1_grt_timing.rpt
+foreach scene {slow fast} {
+    report_worst_slack -max -scenes $scene -digits 1 >> $reports/5_1_grt_timing.rpt
+    report_worst_slack -min -scenes $scene -digits 1 >> $reports/5_1_grt_timing.rpt
+}
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format summary \
+    >> $reports/5_1_grt_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format summary \
+    >> $reports/5_1_grt_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_grt_timing.rpt
+report_design_area >> $reports/5_1_grt_timing.rpt
