@@ -13,6 +13,11 @@ SYNTH_SDC_WARNINGS = ^Warning: \[SDC-
 PNR_EXE = /usr/local/bin/laypnr
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init
 
+# Options of the layout tool's own for the flow's stages: the clock tree's skew bound (time units) and the
+# detailed router's time limit (seconds)
+pnr_cts_args = -max_skew $(1)
+pnr_route_args = -droute_time_limit $(1) -verbose 1
+
 # Simulation
 SIMULATE = poppy sim
 
