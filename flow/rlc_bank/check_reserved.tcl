@@ -39,15 +39,20 @@ foreach net [$block getNets] {
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     while {[$iterator next $shape]} {
+        set spans {}
         if {[$shape isVia]} {
-            set boxes [$shape getViaBoxes]
-        } else {
-            set boxes [list $shape]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] via_x via_y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $m6} { lappend spans [list [expr {$via_y + [$box yMin]}] [expr {$via_y + [$box yMax]}]] }
+            }
+        } elseif {[$shape getTechLayer] eq $m6} {
+            lappend spans [list [$shape yMin] [$shape yMax]]
         }
-        foreach box $boxes {
-            if {[$box getTechLayer] ne $m6} continue
+        foreach span $spans {
             incr shapes
-            set track [crossing [$box yMin] [$box yMax]]
+            set track [crossing {*}$span]
             if {$track ne ""} { lappend hits [format "%s at y %.3f" [$net getName] [expr {$track / double($dbu)}]] }
         }
     }

@@ -14,6 +14,7 @@ namespace eval bank {
     variable core [$block getCoreArea]
     variable half_track [expr {round(0.016 * $dbu)}]
     variable cut_offset [expr {round(0.029 * $dbu)}]
+    variable enclosure [expr {round(0.027 * $dbu)}]
 
     # Collect the M5 straps of a net
     proc straps {net} {
@@ -21,31 +22,34 @@ namespace eval bank {
         set found {}
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $m5} { lappend found [list [$box xMin] [$box xMax]] }
+                if {![$box isVia] && [$box getTechLayer] eq $m5} {
+                    lappend found [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                }
             }
         }
         return $found
     }
 
     # Draw one pad with its vias and pin
-    proc pad {net y} {
+    # The two pads of a net lie one track apart, and cuts above one another there would stand 0.032 um
+    # apart against the 0.034 um that V5 needs. Each pad therefore takes one cut a strap, the lower pad
+    # left of the strap's centre and the upper one right of it. A strap that ends short of the pad gets none.
+    proc pad {net y side} {
         variable block
         variable core
         variable m6
         variable cut
         variable half_track
         variable cut_offset
+        variable enclosure
         set wire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $wire $m6 [$core xMin] [expr {$y - $half_track}] [$core xMax] [expr {$y + $half_track}] STRIPE
         foreach strap [straps $net] {
-            lassign $strap left right
+            lassign $strap left right bottom top
+            if {$y - $enclosure < $bottom || $y + $enclosure > $top} continue
+            if {$right - $left < 4 * $cut_offset} { utl::error FLW 932 "M5 strap of [$net getName] at $left too narrow for a pad cut" }
             set centre [expr {($left + $right) / 2}]
-            if {$right - $left >= 4 * $cut_offset} {
-                odb::dbSBox_create $wire $cut [expr {$centre - $cut_offset}] $y STRIPE
-                odb::dbSBox_create $wire $cut [expr {$centre + $cut_offset}] $y STRIPE
-            } else {
-                odb::dbSBox_create $wire $cut $centre $y STRIPE
-            }
+            odb::dbSBox_create $wire $cut [expr {$centre + $side * $cut_offset}] $y STRIPE
         }
         set term [$block findBTerm [$net getName]]
         if {$term eq "NULL"} {
@@ -73,10 +77,10 @@ namespace eval bank {
     if {$pitch % $period} { utl::error FLW 931 "BANK_PAD_PITCH is no multiple of the 0.192 um track period" }
     set count 0
     for {set y [expr {round(0.016 * $dbu) + $pitch / 2 / $period * $period}]} {$y + $period + $track < [$core yMax]} {incr y $pitch} {
-        pad $vdd $y
-        pad $vdd [expr {$y + $track}]
-        pad $vss [expr {$y + $period}]
-        pad $vss [expr {$y + $period + $track}]
+        pad $vdd $y -1
+        pad $vdd [expr {$y + $track}] 1
+        pad $vss [expr {$y + $period}] -1
+        pad $vss [expr {$y + $period + $track}] 1
         incr count
     }
     puts "Supply pads: $count pairs on M6"

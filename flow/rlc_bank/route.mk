@@ -5,11 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# The tree is bounded to 25 ps of skew, so that the port registers stay within the 30 ps that sign-off allows
-# around their mean arrival.
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
-export CTS_ARGS = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC_FILE = $(SDC_FILE)
 
@@ -22,7 +19,6 @@ export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/report_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
-export DETAILED_ROUTE_ARGS = -droute_time_limit 2400 -verbose 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final report
