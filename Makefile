@@ -20,18 +20,18 @@ model:
 	$(MAKE) -C model
 
 # Sources, testbench and mutants of each level
-CI_SIGNOFF_CORES ?= 5
+# The top's mutants take the longest, so they get the most cores.
 ci-bank-sources:
-	signoff run signoff/rlc_bank.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/ci/rlc_bank
+	signoff run signoff/rlc_bank.toml --only lock,design,bench,mutants -j 4 --out build/ci/rlc_bank
 
 ci-top-sources:
-	signoff run signoff/rlc_top.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/ci/rlc_top
+	signoff run signoff/rlc_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/rlc_top
 
 # The bank through global placement with its checks and equivalence, then the early sign-off of both levels
 # Each step runs alone, since each uses the threads it is given.
 ci-layout:
-	$(MAKE) -j 1 ci-flow FLOW_THREADS=4
-	$(MAKE) -j 1 top-views bank-early top-early FLOW_THREADS=4
+	$(MAKE) -j 1 ci-flow FLOW_THREADS=3
+	$(MAKE) -j 1 top-views bank-early top-early FLOW_THREADS=3
 
 # The test command of CI
 ci:
