@@ -109,7 +109,8 @@ BANK_CORNERS = slow:SS typical:TT fast:FF
 BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) $(BANK_SDC) \
     $(addprefix flow/rlc_bank/, cts_prepare.tcl cts_repair.tcl clock_report.tcl clock_latency.tcl)
 BANK_GRT_INPUTS = $(BANK_RESULTS)/4_cts.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/report_route.tcl
-BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/check_reserved.tcl
+BANK_ROUTE_INPUTS = $(BANK_RESULTS)/5_1_grt.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/check_reserved.tcl \
+    flow/rlc_bank/route_eco.tcl
 BANK_FINAL_INPUTS = $(BANK_RESULTS)/5_route.odb $(BANK_CONFIG) $(BANK_ROUTE_CONFIG) flow/rlc_bank/report_final.tcl
 BANK_VIEW_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(BANK_SDC) flow/rlc_bank/timing_view.tcl \
     flow/rlc_bank/clock_latency.tcl \
@@ -154,7 +155,7 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_STAMPS)/route.hash
 	rm -f $@
 	@$(BANK_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BANK_BUILD)/route.log 2>&1 \
 	    || { tail -20 $(BANK_BUILD)/route.log; exit 1; }
-	@grep -E "violations|Total wire length" $(BANK_BUILD)/route.log | tail -3
+	@grep -E "^Route ECO|violations|Total wire length" $(BANK_BUILD)/route.log | tail -6
 	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_bank/check_reserved.tcl > $(BANK_BUILD)/reserved.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(BANK_BUILD)/reserved.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 

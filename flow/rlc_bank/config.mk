@@ -30,6 +30,7 @@ export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
 export BANK_DATA_SLICE = _s(\d)\.
 export BANK_DATA_GROUP = _g(\d)_
 export BANK_COLUMN_ORDER = *u_tag_0.* *u_tag_1.* *u_target.*
+export BANK_COLUMN_GAP = 2.16
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 

@@ -84,6 +84,22 @@ foreach entry $::bank_sram_clocks {
 }
 report_clock_latency -scenes slow -digits 1
 
+# Buffer the scan inputs at their pins
+# The chains are stitched after the placer buffers the ports, so a scan input drove its first flop alone and
+# hold repair left that net as it was.
+foreach port [get_ports scan_in*] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    set loads [lmap term [$net getITerms] { [[$term getInst] getMaster] getName }]
+    if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
+    set pin [[lindex [[[ord::get_db_block] findBTerm [$net getName]] getBPins] 0] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] 1.0]
+    set index [string map {[ {} ] {}} [regexp -inline {\[\d+\]} [$net getName]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -location $location \
+        -buffer_name scan_in_buffer_$index -net_name scan_in_net_$index
+}
+detailed_placement
+
 # Read the constraints again against the built tree
 # The port budgets count from the mean clock arrival at the registers, which is known only now.
 set ::clock_tree_built 1

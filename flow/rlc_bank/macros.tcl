@@ -37,6 +37,8 @@ namespace eval bank {
     }
 
     # Stack the tag and target SRAMs from the top edge, pins facing the tag channel
+    # Abutted, the top M4 pin of each lower SRAM stood closer than M4 spacing to the SRAM above, and the
+    # router left a marker there, so the SRAMs stand BANK_COLUMN_GAP apart.
     set column_names [lmap inst $column { string map {\\ {}} [$inst getName] }]
     set row 0
     foreach pattern $::env(BANK_COLUMN_ORDER) {
@@ -44,7 +46,8 @@ namespace eval bank {
         if {[llength $found] != 1} { utl::error FLW 913 "column pattern $pattern matches [llength $found] SRAMs" }
         incr row
         set inst [lindex $column [lsearch -exact $column_names [lindex $found 0]]]
-        place_macro -macro_name [$inst getName] -location [list $tag_left [expr {$core_top - $row * $tag_height}]] \
+        set bottom [expr {$core_top - $row * $tag_height - ($row - 1) * $::env(BANK_COLUMN_GAP)}]
+        place_macro -macro_name [$inst getName] -location [list $tag_left $bottom] \
             -orientation MY -exact
     }
     if {$row != [llength $column]} { utl::error FLW 914 "$row of [llength $column] column SRAMs placed" }

@@ -5,10 +5,11 @@ report_worst_slack -max -digits 1 > $reports/5_1_grt_timing.rpt
 report_tns -max -digits 1 >> $reports/5_1_grt_timing.rpt
 report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.rpt
 report_tns -min -digits 1 >> $reports/5_1_grt_timing.rpt
+set output [open $reports/5_1_grt_timing.rpt a]
 foreach scene {slow fast} {
-    report_worst_slack -max -scenes $scene -digits 1 >> $reports/5_1_grt_timing.rpt
-    report_worst_slack -min -scenes $scene -digits 1 >> $reports/5_1_grt_timing.rpt
+    puts $output [format "%s setup %.1f, hold %.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
+close $output
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format summary \
     >> $reports/5_1_grt_timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format summary \

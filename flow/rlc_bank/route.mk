@@ -18,8 +18,10 @@ export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/report_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Detailed route
+# Detailed route, then hold repair on the extracted wires
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(BANK_FLOW_DIR)/route_eco.tcl
+export BANK_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(BANK_FLOW_DIR)/report_final.tcl
