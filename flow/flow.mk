@@ -95,12 +95,15 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place.hash
 # Layout steps from the clock tree on, with the settings of route.mk
 # The tree is bounded to 25 ps of skew, so that the port registers stay within the 30 ps that sign-off allows
 # around their mean arrival. Detailed routing stops after 40 minutes.
+# The tree is built of SLVT buffers, which took the insertion at SS from 290 to 200 ps. The 5% derates
+# count that much less against the port budgets, whose reference pin gets no reconvergence credit.
 BANK_CLOCK_SKEW = 25
+BANK_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 BANK_ROUTE_SECONDS = 2400
 BANK_ROUTE_CONFIG = flow/rlc_bank/route.mk
 BANK_ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(BANK_ROUTE_CONFIG)) \
     WORK_HOME=$(abspath $(BANK_BUILD)) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(BANK_DONT_USE)" \
-    CTS_ARGS="$(call pnr_cts_args,$(BANK_CLOCK_SKEW))" DETAILED_ROUTE_ARGS="$(call pnr_route_args,$(BANK_ROUTE_SECONDS))"
+    CTS_ARGS="$(call pnr_cts_args,$(BANK_CLOCK_SKEW)) -buf_list {$(BANK_CLOCK_BUFFERS)}" DETAILED_ROUTE_ARGS="$(call pnr_route_args,$(BANK_ROUTE_SECONDS))"
 
 # Libraries of one corner (SS, TT or FF), every Vt, the SRAMs last
 bank_corner_libs = $(subst _SS_,_$(1)_,$(BANK_SYNTH_LIBS)) $(BANK_MACRO_LIBS)
@@ -117,7 +120,7 @@ BANK_VIEW_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef $(BA
     flow/rlc_top/bank_abstract.tcl
 
 $(BANK_STAMPS)/cts.hash: $(BANK_RESULTS)/3_place.odb FORCE
-	@STAMP_VALUES="$(BANK_DONT_USE) $(call pnr_cts_args,$(BANK_CLOCK_SKEW))" scripts/stamp.sh $@ $(BANK_CTS_INPUTS)
+	@STAMP_VALUES="$(BANK_DONT_USE) $(call pnr_cts_args,$(BANK_CLOCK_SKEW)) $(BANK_CLOCK_BUFFERS)" scripts/stamp.sh $@ $(BANK_CTS_INPUTS)
 $(BANK_STAMPS)/grt.hash: $(BANK_RESULTS)/4_cts.odb FORCE
 	@STAMP_VALUES="$(BANK_DONT_USE)" scripts/stamp.sh $@ $(BANK_GRT_INPUTS)
 $(BANK_STAMPS)/route.hash: $(BANK_RESULTS)/5_1_grt.odb FORCE
