@@ -16,6 +16,8 @@ Run    Stage reached              WNS                  TNS      Hold            
 007    top detailed placement     -34.0 ps             -71 ps   -10.2 ps (ideal)     2,249 global route   not routed   190,023 um2 die, 78%
 008    bank detailed placement    +38.5 ps             0        -10.8 ps (ideal)     not routed           not routed   33,592 um2 core, 51.8%
 009    top detailed placement     -9.6 ps              -10 ps   -9.9 ps (ideal)      2,715 global route   not routed   190,023 um2 die
+010    bank clock tree            0.0 ps (estimate)    0        -5.0 ps (estimate)   not routed           not routed   17,925 um2 cells and SRAMs, 53%
+011    bank GDS and views         -0.7 ps (routed)     -1 ps    -11.2 ps (routed)    0 global route       0 markers    18,053 um2 cells and SRAMs, 54%
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -29,6 +31,8 @@ Records:
 * `007-top-congestion.rst`_
 * `008-pending-fills-24.rst`_
 * `009-top-placement-24.rst`_
+* `010-bank-clock-tree.rst`_
+* `011-bank-routing.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -39,3 +43,5 @@ Records:
 .. _007-top-congestion.rst: 007-top-congestion.rst
 .. _008-pending-fills-24.rst: 008-pending-fills-24.rst
 .. _009-top-placement-24.rst: 009-top-placement-24.rst
+.. _010-bank-clock-tree.rst: 010-bank-clock-tree.rst
+.. _011-bank-routing.rst: 011-bank-routing.rst
