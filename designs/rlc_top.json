@@ -85,7 +85,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=workload",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=replacement"
     ]
   },
   "spec": "doc/interface.rst",

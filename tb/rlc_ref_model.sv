@@ -212,6 +212,8 @@ module rlc_ref_model #(
   longint         first_inv_credit;
   logic [8:0]     next_inv_id = 0;
   longint         last_inv_arrival = -1;
+  int             inv_peak = 0;
+  int             pending_peak [4] = '{0, 0, 0, 0};
 
   int unsigned    mem_version [logic [38:0]];
   int unsigned    min_fresh [logic [38:0]];
@@ -750,6 +752,17 @@ module rlc_ref_model #(
                          due: (delay < 0) ? NEVER : cycle + longint'(delay), driven: 0};
     miss_count[line] = misses_of(line) + 1;
     prev_miss_first[line] = first_accept;
+    note_pending_peak(id[6:5]);
+  endfunction
+
+  function automatic void note_pending_peak(input logic [1:0] bank);
+    int count;
+    count = 0;
+    foreach (misses[id])
+      if (id / 32 == int'(bank))
+        count++;
+    if (count > pending_peak[bank])
+      pending_peak[bank] = count;
   endfunction
 
   // Allow a second miss only after an invalidation, a flush or a fill that could have evicted the line.
@@ -1011,6 +1024,8 @@ module rlc_ref_model #(
     inv_last[item.line] = cycle + 1;
     last_inv_arrival = cycle + 1;
     inv_credits--;
+    if (invs.size() > inv_peak)
+      inv_peak = invs.size();
     if (trace)
       $display("[%0d] invalidation id %h line %h version %0d", cycle + 1, id, item.line, mem_version[item.line]);
     next_inv_valid = 1'b1;

@@ -209,6 +209,7 @@ module rlc_tb;
       "ring_reset": test_ring_reset();
       "workload":   test_workload();
       "mixed":      test_mixed();
+      "replacement": test_replacement();
       default:      model.fail($sformatf("unknown test %s", test));
     endcase
     model.finish_run();
@@ -259,6 +260,11 @@ module rlc_tb;
       end
       "ring_reset": begin
         watchdog_us = 150.0;
+      end
+      "replacement": begin
+        model.miss_credit_count = 8;
+        model.fill_delay_min = 40;
+        model.fill_delay_max = 160;
       end
       "workload", "mixed": begin
         model.miss_credit_count = 8;
@@ -720,6 +726,109 @@ module rlc_tb;
                model.misses_of(line), version);
       index++;
     end
+  endtask
+
+  // Replacement order in every set
+
+  localparam int SET_LINES = 6;
+
+  logic [38:0] set_line [512][SET_LINES];
+  int          set_way [512][4];
+  bit [2:0]    set_tree [512];
+  int          set_misses [512][SET_LINES];
+  int          set_evicted [512];
+
+  // Point the tree away from the touched way: node 0 picks ways 2-3 when set, nodes 1 and 2 pick the odd way
+  function automatic void touch_way(input int key, input int way);
+    set_tree[key][0] = (way < 2);
+    if (way < 2)
+      set_tree[key][1] = (way == 0);
+    else
+      set_tree[key][2] = (way == 2);
+  endfunction
+
+  function automatic int victim_way(input int key);
+    for (int way = 0; way < 4; way++)
+      if (set_way[key][way] < 0)
+        return way;
+    return set_tree[key][0] ? 2 + int'(set_tree[key][2]) : int'(set_tree[key][1]);
+  endfunction
+
+  function automatic int way_of(input int key, input int pick);
+    for (int way = 0; way < 4; way++)
+      if (set_way[key][way] == pick)
+        return way;
+    return -1;
+  endfunction
+
+  task automatic test_replacement();
+    int key;
+    int choice;
+    int pick;
+    int way;
+    int hits;
+    int evictions;
+
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++) begin
+        key = 128 * b + set;
+        for (int k = 0; k < SET_LINES; k++) begin
+          set_line[key][k] = model.make_line(2'(b), set, 20000 + SET_LINES * key + k);
+          set_misses[key][k] = 0;
+        end
+        set_way[key] = '{-1, -1, -1, -1};
+        set_evicted[key] = -1;
+      end
+
+    // Fill the four ways in order, then mix hits, misses and invalidations, one operation a set each round.
+    // Asking again for the line just evicted shows at once whether the right way was replaced.
+    for (int round = 0; round < 16; round++) begin
+      hits = 0;
+      evictions = 0;
+      for (key = 0; key < 512; key++) begin
+        choice = model.core_random(100);
+        if (round < 4)
+          pick = round;
+        else if (choice >= 12 && choice < 50 && set_evicted[key] >= 0)
+          pick = set_evicted[key];
+        else
+          pick = model.core_random(SET_LINES);
+        way = way_of(key, pick);
+        if (round >= 4 && choice < 12) begin
+          if (way >= 0)
+            set_way[key][way] = -1;
+          model.invalidate(set_line[key][pick]);
+          continue;
+        end
+        if (way >= 0) begin
+          hits++;
+        end else begin
+          way = victim_way(key);
+          if (set_way[key][way] >= 0) begin
+            evictions++;
+            set_evicted[key] = set_way[key][way];
+          end
+          set_way[key][way] = pick;
+          set_misses[key][pick]++;
+        end
+        touch_way(key, way);
+        model.request((key + round) % 2, set_line[key][pick]);
+      end
+      model.wait_idle($sformatf("replacement round %0d", round));
+
+      // Compare every line's miss count with the rule
+      for (key = 0; key < 512; key++)
+        for (int k = 0; k < SET_LINES; k++)
+          if (model.misses_of(set_line[key][k]) != set_misses[key][k]) begin
+            model.fail($sformatf("replacement round %0d, bank %0d set %0d: line %h sent %0d miss requests, expected %0d (ways hold %0d %0d %0d %0d)",
+                                 round, key / 128, key % 128, set_line[key][k], model.misses_of(set_line[key][k]),
+                                 set_misses[key][k], set_way[key][0], set_way[key][1], set_way[key][2], set_way[key][3]));
+            return;
+          end
+      $display("[%0.1f ns] replacement: round %0d, %0d hits and %0d evictions as expected", $realtime, round, hits, evictions);
+    end
+    $display("[%0.1f ns] replacement: at most %0d/%0d/%0d/%0d fills pending in banks 0 to 3", $realtime,
+             model.pending_peak[0], model.pending_peak[1], model.pending_peak[2], model.pending_peak[3]);
   endtask
 
   // Ring access

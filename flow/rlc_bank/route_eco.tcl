@@ -20,6 +20,10 @@ if {$hold < $::env(BANK_ROUTE_HOLD_MARGIN)} {
     }
 
     # Repair hold and legalize
+    # The routing stage does not apply the flow's list of barred cells, and without it the repair took
+    # 1,200 HB delay cells.
+    if {![info exists ::env(DONT_USE_CELLS)]} { utl::error FLW 995 "DONT_USE_CELLS is not set for the routing stage" }
+    set_dont_use $::env(DONT_USE_CELLS)
     global_route -start_incremental
     repair_timing -hold -hold_margin $::env(BANK_ROUTE_HOLD_MARGIN) -max_iterations -1 -verbose
     detailed_placement
