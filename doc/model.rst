@@ -35,8 +35,8 @@ at the end if any fault was not caught.
 Results
 ~~~~~~~
 
-These figures come from the ``make -C model`` run at the commit that adds this
-document, on the project's machine with 2 threads.
+These figures come from a ``make -C model`` run of the committed models, on
+the project's machine with 2 threads.
 
 ==========  =========  ========  ========
 Model       States     Time      Result
@@ -254,9 +254,9 @@ bench test "Merge after install" below covers the rule instead.
 Planted faults
 --------------
 
-These figures come from the ``make -C model faults`` run at the commit that
-adds this document. The state count of a failing run varies slightly between
-runs, because the two threads share the search.
+These figures come from a ``make -C model faults`` run of the committed
+models. The state count of a failing run varies slightly between runs,
+because the two threads share the search.
 
 =========  =====  ===================================================  ===================================================  =========  =====
 messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       1,654      0 s

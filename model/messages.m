@@ -113,7 +113,7 @@ var
   home: HomeState;
   armed: boolean;
 
--- Helpers
+-- Functions
 
 function Max(a: Version; b: Version): Version;
 begin

@@ -32,7 +32,7 @@ type
   ReqIndex: 0..REQ_BUFFER-1;
   InvIndex: 0..INV_BUFFER-1;
   MissIndex: 0..MISS_CREDITS-1;
-  Lead: 0..1;
+  NoticeStage: 0..1;
 
   -- Data is tracked for one watched write at a time. A copy of the watched
   -- line is fresh if the home read it after that write, and a request is late
@@ -140,7 +140,7 @@ type
     expected: array [Entry] of boolean;
     landing: array [Entry] of Copy;
     sched_credits: 0..FILL_REGS;
-    incoming: array [Lead] of FillLine;
+    incoming: array [NoticeStage] of FillLine;
     link_fill: array [Entry] of Copy;
 
     -- Home node
@@ -153,7 +153,7 @@ var
   s: System;
   armed: boolean;
 
--- Helpers
+-- Functions
 
 function Other(w: Way): Way;
 begin
@@ -222,7 +222,7 @@ function InFlightFills(): 0..FILL_REGS * 2 + 2;
 var n: 0..FILL_REGS * 2 + 2;
 begin
   n := 0;
-  for k: Lead do
+  for k: NoticeStage do
     if !isundefined(s.incoming[k].entry) then n := n + 1; end;
   end;
   for r: Reg do
@@ -294,7 +294,7 @@ begin
      & !OldCopy(s.d.data)
      & !(exists e: Entry do OldCopy(s.landing[e]) | OldCopy(s.link_fill[e]) end)
      & !(exists r: Reg do OldCopy(s.reg[r].data) end)
-     & !(exists k: Lead do OldCopy(s.incoming[k].data) end)
+     & !(exists k: NoticeStage do OldCopy(s.incoming[k].data) end)
      & !(exists w: Way do OldCopy(s.data[w]) | OldCopy(s.holds[w]) end) then
     s.watch := Unwatched;
     undefine s.watched;
@@ -318,7 +318,7 @@ begin
     for r: Reg do
       if !isundefined(s.reg[r].entry) then s.reg[r].data.fresh := false; end;
     end;
-    for k: Lead do
+    for k: NoticeStage do
       if !isundefined(s.incoming[k].entry) then s.incoming[k].data.fresh := false; end;
     end;
     for w: Way do
