@@ -190,6 +190,12 @@ line, and no fill that was pending at the invalidation installs it. An
 invalidation of a line that is neither resident nor pending is acknowledged all
 the same.
 
+The link must not deliver a fill whose data the home read after sending an
+invalidation of the same line until the endpoint has acknowledged that
+invalidation. Without this rule a client can read a line's new version and
+then its old one, because the old version may still be returned until the
+acknowledge (:doc:`model`, "Read order needs a rule for the home node").
+
 Acknowledges come in any order between banks, and in order within a bank.
 
 Where requests meet
@@ -285,7 +291,9 @@ The core reset's partners (both clients' fabric stops and the link layer) are
 reset with it. A ring access that meets a core reset is answered with an error
 frame. Each reset is asserted asynchronously, and the endpoint leaves it on a
 rising edge of its own clock, two to three cycles after the pin rises plus the
-fixed reset stages.
+fixed reset stages. Invalidations that the reset discards get no acknowledge, and
+the home node takes them as acknowledged, because the reset empties the
+cache.
 
 No port takes a transfer while the logic behind it is in reset.
 
