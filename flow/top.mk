@@ -1,4 +1,4 @@
-# Top flow through placement
+# Top flow
 
 TOP_THREADS ?= 4
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/rlc_top/base
@@ -25,28 +25,42 @@ TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
     WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(TOP_DONT_USE)" \
     TOP_VIEWS=$(abspath $(TOP_VIEWS))
 
+# Bank views: the routed bank's own where its flow has written them, else made here from its placed database
+# The routed views carry the bank's clock insertion, which the top's tree needs. CI places the bank only, so it
+# takes the placed views, whose timing has ideal clocks.
+BANK_ROUTED_VIEWS = $(addprefix $(BANK_RESULTS)/,rlc_bank.lef rlc_bank_slow.lib rlc_bank_fast.lib rlc_bank_typical.lib)
+BANK_CLOCK_REPORTS = $(foreach corner,slow typical fast,$(BANK_REPORTS)/6_final_clock_$(corner).rpt)
+TOP_VIEW_SOURCE = $(if $(filter 7,$(words $(wildcard $(BANK_ROUTED_VIEWS) $(BANK_CLOCK_REPORTS)))),routed,placed)
+ifeq ($(TOP_VIEW_SOURCE),routed)
+TOP_VIEW_INPUTS = $(BANK_ROUTED_VIEWS) $(BANK_CLOCK_REPORTS)
+else
 TOP_VIEW_INPUTS = $(TOP_VIEWS)/rlc_bank_place.odb $(BANK_SDC) flow/rlc_top/bank_abstract.tcl flow/rlc_top/bank_model.tcl
+endif
 TOP_FLOORPLAN_INPUTS = $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS)/rlc_bank.lef $(addprefix flow/rlc_top/, \
     dont_use.tcl geometry.tcl pins.tcl macros.tcl reserve.tcl regions.tcl channel.tcl pdn.tcl post_floorplan.tcl \
-    scan_swap.tcl fill_taps.tcl)
+    scan_swap.tcl fill_taps.tcl post_tapcell.tcl fill_tap_place.tcl)
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix flow/rlc_top/, \
     scan_stitch.tcl repair_place.tcl report_place.tcl)
 
 .PHONY: top-views top-netlist top-netlist-check top-floorplan top-place top-route-estimate top-picture top-check top-place-early \
-    clean-top
+    top-cts top-grt clean-top
 
 top-views: $(TOP_VIEWS)/rlc_bank.lef
 top-netlist: $(TOP_LAYOUT_NETLIST) top-netlist-check
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # Stamp each stage's inputs
 # The bank's placed database is copied first, so that the views and the stamp read the same file.
 $(TOP_VIEWS)/rlc_bank_place.odb: $(BANK_RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	cp $< $@.tmp && mv $@.tmp $@
-$(TOP_STAMPS)/views.hash: $(TOP_VIEWS)/rlc_bank_place.odb FORCE
-	@scripts/stamp.sh $@ $(TOP_VIEW_INPUTS)
+# The routed views are stamped by content only, and never made from here, so that the top does not start the bank's
+# route.
+$(TOP_STAMPS)/views.hash: $(if $(filter placed,$(TOP_VIEW_SOURCE)),$(TOP_VIEWS)/rlc_bank_place.odb) FORCE
+	@STAMP_VALUES=$(TOP_VIEW_SOURCE) scripts/stamp.sh $@ $(TOP_VIEW_INPUTS)
 $(TOP_STAMPS)/netlist.hash: $(TOP_VIEWS)/rlc_bank.lef FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE) $(BANK_VTS)" scripts/stamp.sh $@ $(TOP_LAYOUT_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
 	    $(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib
@@ -55,8 +69,19 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_LAYOUT_NETLIST) FORCE
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_PLACE_INPUTS)
 
-# Write the bank's abstract and its timing views, one corner a session
+# Take the routed bank's abstract, timing views and clock insertion, or write the views from its placed database,
+# one corner a session
 $(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib $(TOP_VIEWS)/rlc_bank_fast.lib $(TOP_VIEWS)/rlc_bank_typical.lib &: $(TOP_STAMPS)/views.hash
+ifeq ($(TOP_VIEW_SOURCE),routed)
+	@echo "views: rlc_bank from its routed layout"
+	@mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/rlc_bank_clock_*.rpt
+	for view in $(BANK_ROUTED_VIEWS); do cp $$view $(TOP_VIEWS)/$$(basename $$view).tmp \
+	    && mv $(TOP_VIEWS)/$$(basename $$view).tmp $(TOP_VIEWS)/$$(basename $$view); done
+	for corner in slow typical fast; do cp $(BANK_REPORTS)/6_final_clock_$$corner.rpt $(TOP_VIEWS)/rlc_bank_clock_$$corner.rpt; done
+	@head -qn 1 $(TOP_VIEWS)/rlc_bank_clock_*.rpt
+else
+	rm -f $(TOP_VIEWS)/rlc_bank_clock_*.rpt
 	@echo "views: rlc_bank abstract and timing views from its placed database"
 	@BANK_DB=$(TOP_VIEWS)/rlc_bank_place.odb TOP_VIEWS=$(TOP_VIEWS) \
 	$(PNR_SCRIPT) flow/rlc_top/bank_abstract.tcl > $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
@@ -70,6 +95,7 @@ $(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib $(TOP_VIEWS)/rlc_bank_f
 	TOP_VIEW_CORNER=typical TOP_VIEW_LIBS="$(TOP_TYPICAL_LIBS) $(BANK_MACRO_LIBS)" \
 	$(PNR_SCRIPT) flow/rlc_top/bank_model.tcl >> $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
 	@grep -E "^Bank abstract|^Bank timing view|^worst slack" $(TOP_BUILD)/views.log
+endif
 
 # Synthesize with the banks as macros
 $(TOP_LAYOUT_NETLIST): $(TOP_STAMPS)/netlist.hash
@@ -104,6 +130,52 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 	@$(TOP_ORFS) do-place > $(TOP_BUILD)/place.log 2>&1 || { tail -20 $(TOP_BUILD)/place.log; exit 1; }
 	@grep -E "^Scan chains: [0-9]|^Scan enable" $(TOP_BUILD)/place.log
 	@head -3 $(TOP_REPORTS)/3_place_setup.rpt
+
+# Layout steps from the clock tree on
+TOP_CLOCK_SKEW = 25
+TOP_ROUTE_CONFIG = flow/rlc_top/route.mk
+TOP_ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) \
+    WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+    TOP_VIEWS=$(abspath $(TOP_VIEWS)) CTS_ARGS="$(call pnr_cts_args,$(TOP_CLOCK_SKEW))"
+TOP_CORNERS = slow:SS typical:TT fast:FF
+top_corner_libs = $(subst _SS_,_$(1)_,$(TOP_SLOW_LIBS)) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(TOP_SDC) $(addprefix flow/rlc_top/, \
+    cts_prepare.tcl cts_repair.tcl clock_report.tcl)
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/route_layers.tcl \
+    flow/rlc_top/report_route.tcl
+
+$(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb FORCE
+	@STAMP_VALUES="$(TOP_DONT_USE) $(call pnr_cts_args,$(TOP_CLOCK_SKEW))" scripts/stamp.sh $@ $(TOP_CTS_INPUTS)
+$(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb FORCE
+	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_GRT_INPUTS)
+
+# Clock tree, register files on the register tree, repair at SS and FF, then the insertion at each corner
+# The clock report needs the routed bank's insertion, so the placed views do not reach this stage.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.hash
+	@echo "clock tree: rlc_top"
+	@ls $(TOP_VIEWS)/rlc_bank_clock_slow.rpt $(TOP_VIEWS)/rlc_bank_clock_typical.rpt $(TOP_VIEWS)/rlc_bank_clock_fast.rpt > /dev/null
+	rm -f $@
+	@$(TOP_ORFS_ROUTE) do-cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -20 $(TOP_BUILD)/cts.log; exit 1; }
+	@grep -E "^Clock tree" $(TOP_BUILD)/cts.log | tail -3
+	@head -2 $(TOP_REPORTS)/4_cts_repair.rpt
+	@for pair in $(TOP_CORNERS); do corner=$${pair%%:*}; \
+	    TOP_DB=$@ TOP_SDC=$(TOP_SDC) TOP_CORNER=$$corner PLATFORM_DIR=$(ASAP7) \
+	    TOP_LIBS="$(call top_corner_libs,$${pair##*:}) $(TOP_VIEWS)/rlc_bank_$$corner.lib" \
+	    TOP_BANK_CLOCK=$(TOP_VIEWS)/rlc_bank_clock_$$corner.rpt TOP_REPORT=$(TOP_REPORTS)/4_cts_clock_$$corner.rpt \
+	    $(PNR_SCRIPT) flow/rlc_top/clock_report.tcl > $(TOP_BUILD)/cts_clock_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_BUILD)/cts_clock_$$corner.log; rm -f $@; exit 1; }; \
+	    cat $(TOP_REPORTS)/4_cts_clock_$$corner.rpt | grep -E "^(Top|Spine|u_bank)"; \
+	done
+
+# Global route with timing repair; any overflow stops it
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
+	@echo "global route: rlc_top"
+	rm -f $@
+	@$(TOP_ORFS_ROUTE) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || { grep -E "^Total|overflow" $(TOP_BUILD)/grt.log | tail -4; \
+	    tail -5 $(TOP_BUILD)/grt.log; exit 1; }
+	@grep -E "^Total" $(TOP_BUILD)/grt.log | tail -2
+	@head -2 $(TOP_REPORTS)/5_1_grt_timing.rpt
 
 # Global route of the placed top, for its congestion and timing on routed wires
 top-route-estimate: $(TOP_RESULTS)/3_place.odb

@@ -37,7 +37,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export TOP_LANDING = u_fill\.u_landing_(\d)\.
 export TOP_LANDING_GAP = 4.0
 export TOP_LANDING_EAST_MARGIN = 12.0
-export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channel.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/post_tapcell.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 
@@ -65,6 +65,7 @@ export TOP_BUMP_PITCH = 50.0
 # Scan flops and fill bus taps
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export TOP_FILL_TAP_CELL = BUFx4_ASAP7_75t_R
+export TOP_FILL_TAP_ROWS = 4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_SCAN_CHAINS = 32
 export TOP_SCAN_CHAIN_LIMIT = 700

@@ -9,9 +9,8 @@ read_sdc $::env(TOP_DB_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(TOP_THREADS)
 
-# Route with the flow's layers and adjustment
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Route with the flow's layers and adjustments
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt -verbose
 
 # Time the routed wires

@@ -1,0 +1,24 @@
+# Top layout settings from the clock tree on
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+export TOP_BANK_CLOCK_SLOW = $(TOP_VIEWS)/rlc_bank_clock_slow.rpt
+export TOP_BANK_CLOCK_LEAF = BUFx12f_ASAP7_75t_R
+export TOP_BANK_CLOCK_LEAF_DELAY = 20
+export TOP_BANK_CLOCK_WIRE_DELAY = 0.1
+export TOP_BANK_CLOCK_REACH = 60
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_route.tcl
