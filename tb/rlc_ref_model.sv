@@ -146,6 +146,7 @@ module rlc_ref_model #(
   real         core_period_ns = 1.0;
   int          rsp_credit_count [2] = '{8, 8};
   int          rsp_credit_delay_max [2] = '{0, 0};
+  bit          rsp_credit_hold [2] = '{0, 0};
   int          rsp_credit_start = PARTNER_CREDIT_AT;
   int          miss_credit_count = 4;
   int          miss_credit_delay_max = 0;
@@ -937,13 +938,14 @@ module rlc_ref_model #(
 
   function automatic void drive_rsp_credits();
     for (int i = 0; i < 2; i++)
-      for (int k = 0; k < rsp_credit_due[i].size(); k++)
-        if (rsp_credit_due[i][k] <= cycle + 1) begin
-          rsp_credit_due[i].delete(k);
-          next_rsp_credit[i] = 1'b1;
-          drove_rsp_credit[i] = 1;
-          break;
-        end
+      if (!rsp_credit_hold[i])
+        for (int k = 0; k < rsp_credit_due[i].size(); k++)
+          if (rsp_credit_due[i][k] <= cycle + 1) begin
+            rsp_credit_due[i].delete(k);
+            next_rsp_credit[i] = 1'b1;
+            drove_rsp_credit[i] = 1;
+            break;
+          end
   endfunction
 
   function automatic void drive_miss_credit();
@@ -1636,6 +1638,7 @@ module rlc_ref_model #(
     ring_traffic = 0;
     hold_fills = 0;
     long_fill_per_mille = 0;
+    rsp_credit_hold = '{0, 0};
     wait_cycles(2);
     release_all_fills(0);
     wait_idle("end of run", 50000);

@@ -1193,19 +1193,80 @@ module rlc_tb;
     model.wait_idle("preload");
   endtask
 
+  longint client_lines [2];
+
   task automatic measure(input int warmup, input int window, output longint responses, output longint hits,
                          output longint fills);
     longint responses_start;
     longint hits_start;
     longint fills_start;
+    longint client_start [2];
     model.wait_cycles(warmup);
     responses_start = model.responses_total[0] + model.responses_total[1];
+    client_start = model.responses_total;
     hits_start = model.hits_total;
     fills_start = model.fills_total;
     model.wait_cycles(window);
     responses = model.responses_total[0] + model.responses_total[1] - responses_start;
+    for (int c = 0; c < 2; c++)
+      client_lines[c] = model.responses_total[c] - client_start[c];
     hits = model.hits_total - hits_start;
     fills = model.fills_total - fills_start;
+  endtask
+
+  function automatic void check_hit_latency(input int bank, input int latency, input string what);
+    int expected;
+    expected = (bank < 2) ? 8 : 9;
+    if (latency != expected)
+      model.fail($sformatf("%s: bank %0d hit latency %0d cycles, expected %0d", what, bank, latency, expected));
+  endfunction
+
+  // Let one client use up its response credits and withhold them, so that lines of one bank wait in its pool.
+  // The bank still holds 6 - waiting response credits, and the other client's path is free, so a hit of the
+  // other client must come back in the idle hit latency.
+  task automatic hit_beside_waiting_lines(input int bank, input int waiting, input int holder,
+                                          input logic [38:0] lines [4]);
+    int     probe;
+    longint taken;
+    int     waited;
+
+    probe = 1 - holder;
+    model.wait_cycles(40);
+    model.rsp_credit_hold[holder] = 1;
+    taken = model.responses_total[holder];
+    for (int k = 0; k < model.rsp_credit_count[holder]; k++)
+      model.request(holder, lines[(bank + 1) % 4]);
+    waited = 0;
+    while (model.responses_total[holder] < taken + model.rsp_credit_count[holder] && waited < 200) begin
+      model.wait_cycles(1);
+      waited++;
+    end
+    for (int k = 0; k < waiting; k++)
+      model.request(holder, lines[bank]);
+    model.wait_cycles(30);
+    if (model.responses_total[holder] != taken + model.rsp_credit_count[holder])
+      model.fail($sformatf("bench fault: client %0d took %0d responses with its credits withheld, expected %0d",
+                           holder, model.responses_total[holder] - taken, model.rsp_credit_count[holder]));
+
+    // Probe the bank from the other client
+    taken = model.responses_total[probe];
+    model.request(probe, lines[bank]);
+    waited = 0;
+    while (model.responses_total[probe] == taken && waited < 100) begin
+      model.wait_cycles(1);
+      waited++;
+    end
+    if (model.responses_total[probe] == taken)
+      model.fail($sformatf("hit of client %0d on bank %0d with %0d lines waiting for client %0d: no response in 100 cycles",
+                           probe, bank, waiting, holder));
+    else begin
+      $display("[%0.1f ns] workload: hit of client %0d on bank %0d beside %0d lines waiting for client %0d: %0d cycles",
+               $realtime, probe, bank, waiting, holder, model.last_latency[probe]);
+      check_hit_latency(bank, model.last_latency[probe],
+                        $sformatf("hit of client %0d beside %0d lines waiting for client %0d", probe, waiting, holder));
+    end
+    model.rsp_credit_hold[holder] = 0;
+    model.wait_idle("lines waiting for a client");
   endtask
 
   task automatic test_workload();
@@ -1230,10 +1291,16 @@ module rlc_tb;
         model.wait_idle("single hit");
         latency = model.last_latency[c];
         $display("[%0.1f ns] workload: hit latency bank %0d client %0d: %0d cycles", $realtime, b, c, latency);
+        check_hit_latency(b, latency, $sformatf("hit of client %0d on an idle endpoint", c));
         if (latency > worst)
           worst = latency;
       end
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // Hits beside lines of the same bank that wait in its pool for the other client
+    for (int b = 0; b < 4; b++)
+      for (int waiting = 1; waiting <= 5; waiting++)
+        hit_beside_waiting_lines(b, waiting, (b + waiting) % 2, lines);
 
     // Hits on both clients every cycle
     preload_pool();
@@ -1243,8 +1310,15 @@ module rlc_tb;
     measure(500, 4000, responses, hits, fills);
     model.random_traffic = 0;
     model.wait_idle("hit stream");
-    $display("[%0.1f ns] workload: %0d responses, %0d hits in 4000 cycles", $realtime, responses, hits);
+    $display("[%0.1f ns] workload: %0d responses (%0d and %0d to clients 0 and 1), %0d hits in 4000 cycles", $realtime,
+             responses, client_lines[0], client_lines[1], hits);
     $display("FIGURE hit_lines_per_kcycle %0d", responses / 4);
+
+    // Each client port returns one line a cycle, so each must keep its half of the 1,900 lines per 1,000 cycles
+    for (int c = 0; c < 2; c++)
+      if (client_lines[c] / 4 < 950)
+        model.fail($sformatf("client %0d took %0d lines per 1000 cycles with hits every cycle, below 950", c,
+                             client_lines[c] / 4));
 
     // Misses to distinct lines, each filled 64 cycles after its miss request
     model.fresh_percent = 100;
