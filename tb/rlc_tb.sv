@@ -656,9 +656,31 @@ module rlc_tb;
         model.request(k % 2, pending[k]);
       end
       model.wait_idle("lookups beside refreshed partner tags");
-      for (int k = round * half; k < (round + 1) * half; k++)
+      for (int k = round * half; k < (round + 1) * half; k++) begin
         model.expect_misses(resident[k], 2, "invalidated line whose way was given to another line");
+        model.expect_misses(other[k], 1, "line installed in the partner way of a pending line");
+        model.expect_misses(pending[k], 1, "pending line installed beside a refreshed partner tag");
+      end
     end
+  endtask
+
+  // Give every entry merged targets and release all fills together, so that answers of several entries interleave
+  task automatic answers_interleaved(input logic [1:0] bank);
+    logic [38:0] lines [32];
+
+    $display("[%0.1f ns] full: bank %0d answers of every entry", $realtime, bank);
+    model.hold_fills = 1;
+    for (int k = 0; k < model.PENDING_FILLS; k++) begin
+      lines[k] = model.make_line(bank, 64 + k, 5600 + 32 * bank + k);
+      for (int r = 0; r < 4; r++)
+        model.request((r + k) % 2, lines[k]);
+    end
+    for (int k = 0; k < model.PENDING_FILLS; k++)
+      model.wait_misses(lines[k], 1, "lines of every entry");
+    model.wait_cycles(40);
+    model.hold_fills = 0;
+    model.release_all_fills(0);
+    model.wait_idle("answers of every entry");
   endtask
 
   task automatic test_full();
@@ -668,6 +690,7 @@ module rlc_tb;
     for (int b = 0; b < 4; b++) begin
       fill_entries(2'(b));
       refresh_partners(2'(b));
+      answers_interleaved(2'(b));
     end
 
     // Merge onto four lines until the target rows run out
@@ -688,6 +711,55 @@ module rlc_tb;
     for (int k = 0; k < 16; k++)
       model.request(k % 2, model.make_line(2'd2, 112 + k, 5450 + k));
     model.wait_idle("release of the merged requests", 20000);
+
+    // Keep every invalidation the link has credit for in one bank, behind its installs and answers
+    for (int b = 0; b < 4; b++)
+      invalidations_behind_answers(2'(b));
+  endtask
+
+  task automatic invalidations_behind_answers(input logic [1:0] bank);
+    logic [38:0] merged [4];
+    longint      answered;
+    int          waited;
+
+    $display("[%0.1f ns] full: bank %0d invalidations behind answers", $realtime, bank);
+    model.hold_fills = 1;
+    for (int k = 0; k < 4; k++)
+      merged[k] = model.make_line(bank, 60 + k, 5500 + 8 * bank + k);
+    for (int r = 0; r < 24; r++)
+      for (int k = 0; k < 4; k++)
+        model.request((r + k) % 2, merged[k]);
+    for (int k = 0; k < 4; k++)
+      model.wait_misses(merged[k], 1, "lines with merged requests");
+    model.wait_cycles(60);
+
+    // Send the invalidations once the answers have started
+    model.inv_peak = 0;
+    model.hold_fills = 0;
+    answered = model.responses_total[0] + model.responses_total[1];
+    for (int k = 0; k < 4; k++)
+      void'(model.release_fill(merged[k], model.cycle + 2 + k));
+    waited = 0;
+    while (model.responses_total[0] + model.responses_total[1] == answered && waited < 200) begin
+      model.wait_cycles(1);
+      waited++;
+    end
+    model.wait_cycles(8);
+    for (int k = 0; k < model.INV_CREDITS; k++)
+      model.invalidate((k % 2 == 0) ? merged[k / 2] : model.make_line(bank, 70 + k, 5540 + 8 * bank + k));
+    model.wait_acks("invalidations behind answers");
+    model.wait_idle("answers with invalidations queued");
+    $display("[%0.1f ns] full: bank %0d held %0d invalidations at once", $realtime, bank, model.inv_peak);
+    if (model.inv_peak < model.INV_CREDITS)
+      model.fail($sformatf("bench fault: bank %0d held at most %0d invalidations at once, expected %0d",
+                           bank, model.inv_peak, model.INV_CREDITS));
+
+    // Invalidated lines miss again
+    for (int k = 0; k < 4; k++)
+      model.request(k % 2, merged[k]);
+    model.wait_idle("lookups after invalidations behind answers");
+    for (int k = 0; k < 4; k++)
+      model.expect_misses(merged[k], 2, "line invalidated while its targets were answered");
   endtask
 
   // An invalidation racing a fill through the pipeline
@@ -980,6 +1052,51 @@ module rlc_tb;
              model.first_req_credit[0], model.first_req_credit[1], model.first_inv_credit);
   endtask
 
+  // Send a burst of hits, misses and invalidations to one bank and reset the core while they are in flight.
+  // Nothing accepted before the reset may be answered after it, and every line misses once when asked again.
+  task automatic reset_in_flight(input logic [1:0] bank, input int phase);
+    logic [38:0] resident [4];
+    logic [38:0] fresh [8];
+    int          misses_before [12];
+    longint      start;
+
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = model.make_line(bank, 20 + k, 8000 + 256 * bank + 32 * phase + k);
+      model.request(k % 2, resident[k]);
+    end
+    for (int k = 0; k < 8; k++)
+      fresh[k] = model.make_line(bank, 30 + k, 8000 + 256 * bank + 32 * phase + 4 + k);
+    model.wait_idle("lines before a reset in flight");
+
+    // Two requests a cycle for six cycles, and two invalidations
+    start = model.cycle + 4;
+    for (int k = 0; k < 12; k++)
+      model.request_at(k % 2, (k % 3 == 2) ? resident[k / 3] : fresh[k - k / 3], start + k / 2);
+    model.invalidate_at(resident[3], start + 1);
+    model.invalidate_at(fresh[7], start + 2);
+    while (model.cycle < start + 2 + phase)
+      model.wait_cycles(1);
+    pulse_core_reset(10 + phase % 3);
+    wait_core_ready();
+
+    // Every line misses once after the reset
+    for (int k = 0; k < 4; k++)
+      misses_before[k] = model.misses_of(resident[k]);
+    for (int k = 0; k < 8; k++)
+      misses_before[4 + k] = model.misses_of(fresh[k]);
+    for (int k = 0; k < 4; k++)
+      model.request(k % 2, resident[k]);
+    for (int k = 0; k < 8; k++)
+      model.request((k + 1) % 2, fresh[k]);
+    model.wait_idle("lookups after a reset in flight");
+    for (int k = 0; k < 4; k++)
+      model.expect_misses(resident[k], misses_before[k] + 1,
+                          $sformatf("bank %0d phase %0d: resident line after a reset in flight", bank, phase));
+    for (int k = 0; k < 8; k++)
+      model.expect_misses(fresh[k], misses_before[4 + k] + 1,
+                          $sformatf("bank %0d phase %0d: line in flight at the reset", bank, phase));
+  endtask
+
   task automatic test_core_reset();
     logic [38:0] line_a;
     logic [38:0] line_b;
@@ -1096,6 +1213,12 @@ module rlc_tb;
       wait_core_ready();
     end
     check_post_reset_start(line_a, line_b, 4, 4, "after ring reads at reset");
+
+    // Reset with lookups in flight to each bank, at several phases
+    $display("[%0.1f ns] core_reset: resets with lookups in flight", $realtime);
+    for (int b = 0; b < 4; b++)
+      for (int phase = 0; phase < 4; phase++)
+        reset_in_flight(2'(b), phase);
 
     // Repeated core resets under random traffic on both sides
     $display("[%0.1f ns] core_reset: resets under random traffic", $realtime);
