@@ -1,4 +1,4 @@
-# Bank flow through placement
+# Bank flow
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
@@ -93,10 +93,10 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_STAMPS)/place.hash
 	@head -3 $(BANK_REPORTS)/3_place_setup.rpt
 
 # Layout steps from the clock tree on, with the settings of route.mk
-# The tree is bounded to 25 ps of skew, so that the port registers stay within the 30 ps that sign-off allows
-# around their mean arrival. Detailed routing stops after 40 minutes.
-# The tree is built of SLVT buffers, which took the insertion at SS from 290 to 200 ps. The 5% derates
-# count that much less against the port budgets, whose reference pin gets no reconvergence credit.
+# The tree's skew bound of 25 ps keeps the port registers within the 30 ps around their mean arrival that
+# sign-off allows. The tree is built of SLVT buffers, which took its insertion at SS from 290 to 200 ps: the
+# 5% derates weigh on the reference register of every port budget without reconvergence credit, and with
+# the slower tree the input ports could not meet setup at SS and hold at FF together.
 BANK_CLOCK_SKEW = 25
 BANK_CLOCK_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 BANK_ROUTE_SECONDS = 2400
