@@ -18,6 +18,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 009    top detailed placement     -9.6 ps              -10 ps   -9.9 ps (ideal)      2,715 global route   not routed   190,023 um2 die
 010    bank clock tree            0.0 ps (estimate)    0        -5.0 ps (estimate)   not routed           not routed   17,925 um2 cells and SRAMs, 53%
 011    bank GDS and views         -0.7 ps (routed)     -1 ps    -11.2 ps (routed)    0 global route       0 markers    18,053 um2 cells and SRAMs, 54%
+012    bank sign-off (OPEN)       +6.1 ps              0        +5.5 ps              0 global route       0            33,592 um2 core, 53.2%
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -33,6 +34,7 @@ Records:
 * `009-top-placement-24.rst`_
 * `010-bank-clock-tree.rst`_
 * `011-bank-routing.rst`_
+* `012-bank-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -45,3 +47,4 @@ Records:
 .. _009-top-placement-24.rst: 009-top-placement-24.rst
 .. _010-bank-clock-tree.rst: 010-bank-clock-tree.rst
 .. _011-bank-routing.rst: 011-bank-routing.rst
+.. _012-bank-signoff.rst: 012-bank-signoff.rst
