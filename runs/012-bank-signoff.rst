@@ -148,9 +148,18 @@ Not done or not checked
 -----------------------
 
 * The gate-level simulation fails in every run, with the synthesized netlist
-  as with the final one, while the RTL bench passes and the final netlist is
-  proved equal to the RTL (``equiv`` passes). The cause was not found. It
-  stays open in ``signoff/pending``.
+  as with the final one. Sign-off starts these runs from all ones and from
+  random states, and its RTL bench from zeros. The compiled RTL bench fails
+  the same way when started from ones or from a random state
+  (``ack_slot_found``, rtl/top/rlc_ack_merge.sv:137, and
+  ``fifo_no_overrun``, rtl/top/rlc_fifo.sv:77, at 1 ns), because the top's
+  core reset comes out of a synchronous reset pipe (``u_core_pipe`` in
+  rtl/top/rlc_reset_tree.sv) that starts released, so the top's assertions
+  judge the random state before the bench asserts reset. The compiled
+  gate-level bench with the final netlist passes all 11 runs from a zero
+  start (``+verilator+rand+reset+0``, seed 1), which hides unknown values, so
+  it is no proof of the netlist from an unknown state. The row stays open in
+  ``signoff/pending`` for the top's RTL and bench.
 * ``fill_notice_valid`` is unread in the netlist because
   ``rtl/bank/rlc_bank_pending_fills.sv`` reads ``notice_valid`` only into
   ``install_valid``, which only an assertion uses. This is a question for
