@@ -5,8 +5,9 @@ This run took the bank from the clock tree of run 010 through global route,
 detailed route on M2 to M6, filler cells, extraction and GDS. Global routing
 ended with no overflow in every run, so each fix below was judged at the
 detailed router's final check, which includes the supply wires. Detailed
-routing itself takes under 10 s on 8 threads, and the whole flow from
-floorplan to views about 6 minutes.
+routing itself takes under 10 s on 8 threads. From an empty build folder,
+``make ci-flow`` (synthesis to placement and its checks) took 57 s and
+``make bank-views`` after it 92 s, on the flow of run 012.
 
 Cause
 -----

@@ -64,6 +64,7 @@ is unchanged.
 Item (flow's own figures)                   RVT tree (run 011)  SLVT tree
 ==========================================  ==================  ==================
 Insertion at the port registers, SS, tree   284.7 ps            184.0 ps
+SRAM clock arrival, SS, early to late       270 to 373 ps       181 to 251 ps
 Setup at SS after the tree stage            0.0 ps              +3.9 ps
 Hold after the tree stage                   -5.0 ps             +6.4 ps
 Hold after global route                     -11.9 ps (FF)       +2.8 ps (FF)
@@ -76,7 +77,8 @@ Final hold, SS, extracted                   +9.5 ps             +30.8 ps
 Design area (cells and SRAMs)               18,053 um2 (54%)    17,882 um2 (53%)
 ==========================================  ==================  ==================
 
-The final figures are the flow's report with the extracted parasitics read
+The flow reproduced these figures exactly from an empty build folder. The
+final figures are the flow's report with the extracted parasitics read
 into each corner (``reports/.../6_final_timing.rpt``).
 
 The routing stage of the flow does not apply the list of barred cells, and
