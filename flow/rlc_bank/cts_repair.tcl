@@ -106,8 +106,9 @@ set ::clock_tree_built 1
 read_sdc $::env(BANK_SDC_FILE)
 
 # Free scan_en for repair
-# The functional constraints hold scan_en low. Freed, the shift paths get hold repair as well, and its
-# setup at the functional clock asks nothing, because shift runs at 10 ns.
+# The functional constraints hold scan_en low. It is freed here so that the shift paths get hold repair too.
+# Its own maximum input delay is set to 0, because it changes only around shift at 10 ns, and sign-off
+# times it in shift mode.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk -max 0 [get_ports scan_en]
 
