@@ -97,6 +97,10 @@ Views for the top
 ``rlc_bank_typical.lib`` and ``rlc_bank_fast.lib`` into the bank's results
 folder, each timing view in a session of its own from the functional SDC
 without its ``set_driving_cell`` line, on the extracted final layout. The
+abstract is written by the top's own script
+(``flow/rlc_top/bank_abstract.tcl``) from the final database, so both levels
+open the reserved tracks the same way. The top's sign-off can read these
+views with ``-D bank_views=build/rlc_bank/results/asap7/rlc_bank/base``. The
 abstract keeps the M6 supply pads (96 for each net) as pins and opens all 675 reserved M6
 tracks in the M6 obstruction. The insertion at the port registers that these
 sessions read:
