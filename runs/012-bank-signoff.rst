@@ -23,9 +23,10 @@ structure              unread input ``fill_notice_valid``            1
 gatesim                every run, synthesized and final netlist      20 runs
 =====================  ============================================  ==========
 
-Every timing miss lay on an input port path, such as ``fill_data[234]`` to
-``in_fill_data[234]$_DFF_P_/D`` and ``scan_in[2]`` to
-``in_fill_data[225]$_DFF_P_/SI``.
+The worst path of each timing item ran from an input port: ``scan_in[2]``
+to ``in_fill_data[225]$_DFF_P_/SI`` for setup, ``fill_data[234]`` to
+``in_fill_data[234]$_DFF_P_/D`` for hold. The other failing endpoints were
+not listed one by one.
 
 Cause
 -----
