@@ -308,7 +308,9 @@ for each 128-bit slice (group 0 and group 1 of that slice). Group 0 is mirrored
 (MY) and group 1 is not, so the pins of both face the channel between them,
 and the pairs stand back to back. The tag and target SRAMs stand in one column
 between slices 1 and 2, mirrored, with their own channel on their pin side.
-Every SRAM is flush with the top edge or with its neighbour.
+Every SRAM is flush with the top edge, and each data SRAM with its neighbour.
+The three SRAMs of the tag column stand 2.16 um apart, because abutted they
+left two M4 spacing faults at their shared edges in the routing of run 011.
 
 =============================  ========================================  =========
 Region                         x (um)                                    Width (um)

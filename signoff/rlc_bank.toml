@@ -36,3 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# The notice's entry is read every cycle to prepare the install, and the install is booked by
+# fill_valid, which the top drives exactly two cycles after the notice. The notice's valid bit
+# feeds only the assertion that checks that spacing, so synthesis leaves the input unread.
+[[allow]]
+what = "unread_input"
+names = ["fill_notice_valid"]
+reason = "its valid bit repeats fill_valid two cycles early and is read only by the assertion that checks the two-cycle lead"
