@@ -1034,7 +1034,7 @@ module rlc_ref_model #(
     next_inv_data = {id, item.line};
   endfunction
 
-  // Traffic helpers for the tests
+  // Traffic calls for the tests
 
   function automatic void request(input int client, input logic [38:0] line);
     send_queue[client].push_back('{line: line, tag: 0, fixed_tag: 0, reserved: 0, not_before: 0});
@@ -1565,7 +1565,7 @@ module rlc_ref_model #(
     end
   endfunction
 
-  // Ring helpers for the tests
+  // Ring calls for the tests
 
   function automatic void ring_frame(input logic [47:0] frame, input longint at_edge = 0);
     ring_queue.push_back('{valid: 1, frame: frame, seq: 0, at_edge: at_edge});
