@@ -28,11 +28,12 @@ TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # Bank views: the routed bank's own where its flow has written them, else made here from its placed database
 # The routed views carry the bank's clock insertion, which the top's tree needs. CI places the bank only, so it
 # takes the placed views, whose timing has ideal clocks.
-BANK_ROUTED_VIEWS = $(addprefix $(BANK_RESULTS)/,rlc_bank.lef rlc_bank_slow.lib rlc_bank_fast.lib rlc_bank_typical.lib)
+# The abstract is written here from the routed bank's database, with the script that the bank's flow uses.
+BANK_ROUTED_VIEWS = $(addprefix $(BANK_RESULTS)/,rlc_bank_slow.lib rlc_bank_fast.lib rlc_bank_typical.lib)
 BANK_CLOCK_REPORTS = $(foreach corner,slow typical fast,$(BANK_REPORTS)/6_final_clock_$(corner).rpt)
-TOP_VIEW_SOURCE = $(if $(filter 7,$(words $(wildcard $(BANK_ROUTED_VIEWS) $(BANK_CLOCK_REPORTS)))),routed,placed)
+TOP_VIEW_SOURCE = $(if $(filter 7,$(words $(wildcard $(BANK_RESULTS)/6_final.odb $(BANK_ROUTED_VIEWS) $(BANK_CLOCK_REPORTS)))),routed,placed)
 ifeq ($(TOP_VIEW_SOURCE),routed)
-TOP_VIEW_INPUTS = $(BANK_ROUTED_VIEWS) $(BANK_CLOCK_REPORTS)
+TOP_VIEW_INPUTS = $(BANK_RESULTS)/6_final.odb $(BANK_ROUTED_VIEWS) $(BANK_CLOCK_REPORTS) flow/rlc_top/bank_abstract.tcl
 else
 TOP_VIEW_INPUTS = $(TOP_VIEWS)/rlc_bank_place.odb $(BANK_SDC) flow/rlc_top/bank_abstract.tcl flow/rlc_top/bank_model.tcl
 endif
@@ -43,7 +44,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix flow
     scan_stitch.tcl repair_place.tcl report_place.tcl)
 
 .PHONY: top-views top-netlist top-netlist-check top-floorplan top-place top-route-estimate top-picture top-check top-place-early \
-    top-cts top-grt clean-top
+    top-cts top-grt top-route top-final top-route-check-test clean-top
 
 top-views: $(TOP_VIEWS)/rlc_bank.lef
 top-netlist: $(TOP_LAYOUT_NETLIST) top-netlist-check
@@ -51,6 +52,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Stamp each stage's inputs
 # The bank's placed database is copied first, so that the views and the stamp read the same file.
@@ -69,13 +72,16 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_LAYOUT_NETLIST) FORCE
 $(TOP_STAMPS)/place.hash: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_PLACE_INPUTS)
 
-# Take the routed bank's abstract, timing views and clock insertion, or write the views from its placed database,
-# one corner a session
+# Write the routed bank's abstract and take its timing views and clock insertion, or write the views from its
+# placed database, one corner a session
 $(TOP_VIEWS)/rlc_bank.lef $(TOP_VIEWS)/rlc_bank_slow.lib $(TOP_VIEWS)/rlc_bank_fast.lib $(TOP_VIEWS)/rlc_bank_typical.lib &: $(TOP_STAMPS)/views.hash
 ifeq ($(TOP_VIEW_SOURCE),routed)
 	@echo "views: rlc_bank from its routed layout"
 	@mkdir -p $(TOP_VIEWS)
 	rm -f $(TOP_VIEWS)/rlc_bank_clock_*.rpt
+	@BANK_DB=$(BANK_RESULTS)/6_final.odb TOP_VIEWS=$(TOP_VIEWS) \
+	$(PNR_SCRIPT) flow/rlc_top/bank_abstract.tcl > $(TOP_BUILD)/views.log 2>&1 || { tail -20 $(TOP_BUILD)/views.log; exit 1; }
+	@grep -E "^Bank abstract" $(TOP_BUILD)/views.log
 	for view in $(BANK_ROUTED_VIEWS); do cp $$view $(TOP_VIEWS)/$$(basename $$view).tmp \
 	    && mv $(TOP_VIEWS)/$$(basename $$view).tmp $(TOP_VIEWS)/$$(basename $$view); done
 	for corner in slow typical fast; do cp $(BANK_REPORTS)/6_final_clock_$$corner.rpt $(TOP_VIEWS)/rlc_bank_clock_$$corner.rpt; done
@@ -133,10 +139,12 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 
 # Layout steps from the clock tree on
 TOP_CLOCK_SKEW = 25
+TOP_ROUTE_SECONDS = 1800
 TOP_ROUTE_CONFIG = flow/rlc_top/route.mk
 TOP_ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) \
     WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-    TOP_VIEWS=$(abspath $(TOP_VIEWS)) CTS_ARGS="$(call pnr_cts_args,$(TOP_CLOCK_SKEW))"
+    TOP_VIEWS=$(abspath $(TOP_VIEWS)) CTS_ARGS="$(call pnr_cts_args,$(TOP_CLOCK_SKEW))" \
+    DETAILED_ROUTE_ARGS="$(call pnr_route_args,$(TOP_ROUTE_SECONDS))"
 TOP_CORNERS = slow:SS typical:TT fast:FF
 top_corner_libs = $(subst _SS_,_$(1)_,$(TOP_SLOW_LIBS)) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -145,10 +153,18 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/route_layers.tcl \
     flow/rlc_top/report_route.tcl
 
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/check_reserved.tcl
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/final_layers.tcl \
+    $(BANK_RESULTS)/6_final.gds
+
 $(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE) $(call pnr_cts_args,$(TOP_CLOCK_SKEW))" scripts/stamp.sh $@ $(TOP_CTS_INPUTS)
 $(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_GRT_INPUTS)
+$(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@STAMP_VALUES="$(TOP_DONT_USE) $(call pnr_route_args,$(TOP_ROUTE_SECONDS))" scripts/stamp.sh $@ $(TOP_ROUTE_INPUTS)
+$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb FORCE
+	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_FINAL_INPUTS)
 
 # Clock tree, register files on the register tree, repair at SS and FF, then the insertion at each corner
 # The clock report needs the routed bank's insertion, so the placed views do not reach this stage.
@@ -176,6 +192,36 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
 	    tail -5 $(TOP_BUILD)/grt.log; exit 1; }
 	@grep -E "^Total" $(TOP_BUILD)/grt.log | tail -2
 	@head -2 $(TOP_REPORTS)/5_1_grt_timing.rpt
+
+# Detailed route on M2 to M7 and filler cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
+	@echo "detailed route: rlc_top"
+	rm -f $@
+	@$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
+	@grep -E "violations|Total wire length" $(TOP_BUILD)/route.log | tail -4
+	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_top/check_reserved.tcl > $(TOP_BUILD)/reserved.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(TOP_BUILD)/reserved.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+
+# The reserved-track check must refuse a layout with one top wire on a bank's reserved track
+top-route-check-test: $(TOP_RESULTS)/4_cts.odb
+	@mkdir -p $(TOP_BUILD)/tests
+	@LAYOUT_DB=$< PROBE_DB=$(TOP_BUILD)/tests/reserved_probe.odb $(PNR_SCRIPT) flow/rlc_top/reserved_probe.tcl \
+	    > $(TOP_BUILD)/tests/reserved_probe.log 2>&1 || { tail -5 $(TOP_BUILD)/tests/reserved_probe.log; exit 1; }
+	@if LAYOUT_DB=$(TOP_BUILD)/tests/reserved_probe.odb $(PNR_SCRIPT) flow/rlc_top/check_reserved.tcl \
+	    > $(TOP_BUILD)/tests/reserved_check.log 2>&1; then \
+	    echo "FAIL: the reserved-track check passed a wire on a reserved track"; exit 1; fi
+	@grep -E "^FAIL" $(TOP_BUILD)/tests/reserved_check.log && echo "PASS: the reserved-track check refused the probe"
+
+# Final report, DEF, netlist and the GDS with the bank's merged in
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.hash
+	@echo "final: rlc_top"
+	@ls $(BANK_RESULTS)/6_final.gds > /dev/null
+	rm -f $@ $(TOP_RESULTS)/6_final.odb
+	@$(TOP_ORFS_ROUTE) do-finish > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
+	@grep -E "^Design area" $(TOP_BUILD)/final.log
+	@$(TOP_ORFS_ROUTE) do-gds > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	@ls -l $@
 
 # Global route of the placed top, for its congestion and timing on routed wires
 top-route-estimate: $(TOP_RESULTS)/3_place.odb

@@ -51,6 +51,86 @@ set pattern {(\n    LAYER M6 ;\n)     RECT [^\n]*;\n}
 if {[regsub -all $pattern $text "\\1[join $rects \n]\n" text] != 1} {
     utl::error FLW 952 "the abstract has no single M6 obstruction to open"
 }
+# Replace the M4 and M5 obstructions along the port edges by the bank's own shapes there
+# The whole-layer obstruction ran 0.023 um past the edges and buried the M5 pins, so the router found no access
+# point on any of them. Inside the edge bands each wire, via and supply shape is blocked as it is, since the
+# router keeps its spacing to an obstruction, and the shapes of a pin's own net over the pin are left to it.
+set band [expr {round(1.0 * $dbu)}]
+foreach name {M4 M5} {
+    set layer [$tech findLayer $name]
+    set grow 0
+    set boxes [list [list [$die xMin] $band [$die xMax] [expr {[$die yMax] - $band}]]]
+    proc keep {box} {
+        upvar boxes boxes grow grow die die band band
+        lassign $box x0 y0 x1 y1
+        if {$y0 >= $band && $y1 <= [$die yMax] - $band} return
+        lappend boxes [list [expr {max([$die xMin], $x0 - $grow)}] [expr {max([$die yMin], $y0 - $grow)}] \
+            [expr {min([$die xMax], $x1 + $grow)}] [expr {min([$die yMax], $y1 + $grow)}]]
+    }
+    set pins {}
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $layer} { lappend pins [list [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    proc over_pin {net box} {
+        upvar pins pins
+        if {![llength [$net getBTerms]]} { return 0 }
+        lassign $box x0 y0 x1 y1
+        foreach pin $pins {
+            if {$x0 >= [lindex $pin 0] - 24 && $x1 <= [lindex $pin 1] + 24} { return 1 }
+        }
+        return 0
+    }
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set iterator [odb::dbWireShapeItr]
+            $iterator begin $wire
+            while {[$iterator next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lassign [$shape getViaXY] via_x via_y
+                    foreach box [$via getBoxes] {
+                        if {[$box getTechLayer] eq $layer} {
+                            set part [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+                                [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+                            if {![over_pin $net $part]} { keep $part }
+                        }
+                    }
+                } elseif {[$shape getTechLayer] eq $layer} {
+                    set part [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    if {![over_pin $net $part]} { keep $part }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    foreach part [$box getViaBoxes] {
+                        if {[$part getTechLayer] eq $layer} { keep [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] }
+                    }
+                } elseif {[$box getTechLayer] eq $layer} {
+                    keep [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    set rects [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        format "     RECT  %s %s %s %s ;" [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+    }]
+    set pattern "(\n    LAYER $name ;\n)     RECT \[^\n\]*;\n"
+    if {[regsub -all $pattern $text "\\1[join $rects \n]\n" text] != 1} {
+        utl::error FLW 953 "the abstract has no single $name obstruction to replace"
+    }
+    puts "Bank abstract: [llength $boxes] $name obstruction boxes, the port edges opened to the bank's own shapes"
+}
+
 set output [open $::env(TOP_VIEWS)/rlc_bank.lef w]
 puts -nonewline $output $text
 close $output

@@ -117,33 +117,57 @@ namespace eval top {
         lappend candidates [list $net $time {*}[centre [$driver getInst]]]
     }
 
-    # Take for each bank the nearby candidate whose arrival, plus a leaf buffer and its wire, comes nearest the aim
+    # Take for each bank the latest nearby candidate that, with a leaf buffer and its wire, still comes before the
+    # aim, then add delay buffers at the pin until the pin is within half a buffer of the aim
+    # The tree's levels near a bank pin lie 60 to 130 ps apart, too coarse to hit the aim with a tap alone.
     set leaf $::env(TOP_BANK_CLOCK_LEAF)
     foreach term $::top_bank_clocks {
         set bank [[$term getInst] getName]
         lassign [$term getAvgXY] found pin_x pin_y
         if {!$found} { utl::error FLW 936 "no shape for $bank/core_clk" }
         set north [expr {[[$term getInst] getOrient] eq "R0"}]
+
+        # Widen the search twice if no net near the pin is early enough
         set best {}
-        set best_cost 0
-        foreach candidate $candidates {
-            lassign $candidate net time x y
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            if {$distance > $::env(TOP_BANK_CLOCK_REACH)} continue
-            set cost [expr {abs($time + $::env(TOP_BANK_CLOCK_LEAF_DELAY) + $distance * $::env(TOP_BANK_CLOCK_WIRE_DELAY) - $target)}]
-            if {![llength $best] || $cost < $best_cost} {
-                set best $candidate
-                set best_cost $cost
+        set best_time 0
+        foreach reach [list $::env(TOP_BANK_CLOCK_REACH) [expr {2 * $::env(TOP_BANK_CLOCK_REACH)}] \
+                [expr {4 * $::env(TOP_BANK_CLOCK_REACH)}]] {
+            foreach candidate $candidates {
+                lassign $candidate net time x y
+                set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+                if {$distance > $reach} continue
+                set predicted [expr {$time + $::env(TOP_BANK_CLOCK_LEAF_DELAY) + $distance * $::env(TOP_BANK_CLOCK_WIRE_DELAY)}]
+                if {$predicted <= $target && (![llength $best] || $predicted > $best_time)} {
+                    set best $candidate
+                    set best_time $predicted
+                }
             }
+            if {[llength $best]} break
         }
-        if {![llength $best]} { utl::error FLW 944 "no tree net within $::env(TOP_BANK_CLOCK_REACH) um of $bank/core_clk" }
+        if {![llength $best]} { utl::error FLW 944 "no tree net near $bank/core_clk is early enough" }
         lassign $best net time x y
         $term connect $net
-        insert_buffer -buffer_cell $leaf -load_pins [get_pins $bank/core_clk] \
-            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + ($north ? -2 : 2)}]] \
+        set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + ($north ? -2 : 2)}]]
+        insert_buffer -buffer_cell $leaf -load_pins [get_pins $bank/core_clk] -location $location \
             -buffer_name ${bank}_clock_buffer -net_name ${bank}_clock_net
-        puts [format "Clock tree: %s/core_clk on its own %s, fed from %s at %.1f ps, %.1f um away" $bank $leaf \
-            [$net getName] $time [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+        estimate_parasitics -placement
+        set delays 0
+        set pin_time [arrival [get_pins $bank/core_clk]]
+        set step 0
+        while {$delays < 16} {
+            if {$step > 0 && $target - $pin_time < $step / 2} break
+            if {$step == 0 && $target - $pin_time < 5} break
+            incr delays
+            insert_buffer -buffer_cell $::env(TOP_BANK_CLOCK_DELAY_CELL) -load_pins [get_pins $bank/core_clk] \
+                -location $location -buffer_name ${bank}_clock_delay_$delays -net_name ${bank}_clock_delay_net_$delays
+            estimate_parasitics -placement
+            set before $pin_time
+            set pin_time [arrival [get_pins $bank/core_clk]]
+            set step [expr {$pin_time - $before}]
+        }
+        puts [format "Clock tree: %s/core_clk at %.1f ps, on its own %s and %d %s, fed from %s at %.1f ps, %.1f um away" \
+            $bank $pin_time $leaf $delays $::env(TOP_BANK_CLOCK_DELAY_CELL) [$net getName] $time \
+            [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
     }
 }
 detailed_placement

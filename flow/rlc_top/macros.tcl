@@ -67,7 +67,10 @@ namespace eval top {
     set site [[lindex [$block getRows] 0] getSite]
     set site_width [microns [$site getWidth]]
     set row_height [microns [$site getHeight]]
-    set bottom [expr {round($bottom / $row_height) * $row_height}]
+    # Snap the bottom to 2.16 um, a multiple of both the row height and the M4 pitch, which puts every M4 pin of
+    # the register files on an M4 track. A row multiple alone left 1,260 pins off the tracks with no access point.
+    set step 2.16
+    set bottom [expr {round($bottom / $step) * $step}]
     foreach index [lsort -integer [dict keys $landing]] {
         set x [expr {round(($left + $index * ($width + $gap)) / $site_width) * $site_width}]
         place_macro -macro_name [[dict get $landing $index] getName] -location [list $x $bottom] -orientation R0 -exact

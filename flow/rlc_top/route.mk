@@ -11,9 +11,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 export TOP_BANK_CLOCK_SLOW = $(TOP_VIEWS)/rlc_bank_clock_slow.rpt
 export TOP_BANK_CLOCK_LEAF = BUFx12f_ASAP7_75t_R
-export TOP_BANK_CLOCK_LEAF_DELAY = 20
+export TOP_BANK_CLOCK_LEAF_DELAY = 50
 export TOP_BANK_CLOCK_WIRE_DELAY = 0.1
 export TOP_BANK_CLOCK_REACH = 60
+export TOP_BANK_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
@@ -22,3 +23,8 @@ export SETUP_SLACK_MARGIN = 0
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_route.tcl
+
+# Final report and GDS, with the routed bank's GDS merged in
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rlc_bank/results/asap7/rlc_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
