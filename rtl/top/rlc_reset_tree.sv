@@ -25,18 +25,29 @@ module rlc_reset_tree #(
   );
 
   // Stage the top's own reset as deep as the banks' path
-  rlc_reset_pipe #(
-    .STAGES (4)
-  ) u_core_pipe (
-    .clk       (core_clk),
-    .rst_n_in  (core_sync_n),
-    .rst_n_out (core_rst_n)
-  );
+  // These stages clear at once with the reset pin, so that a reset reaches the top's logic at the next edge
+  // and the banks two edges later, whatever its length and whatever state the stages start in.
+  logic [3:0] core_stage;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_in) begin
+    if (!core_rst_n_in) begin
+      core_stage <= '0;
+    end else begin
+      core_stage <= {core_stage[2:0], core_sync_n};
+    end
+  end
+
+  assign core_rst_n = core_stage[3];
 
   // Carry the bank reset along the spine, one register at each bank
-  always_ff @(posedge core_clk) begin
-    bank_rst_n_west <= core_sync_n;
-    bank_rst_n <= {BANKS{bank_rst_n_west}};
+  always_ff @(posedge core_clk or negedge core_rst_n_in) begin
+    if (!core_rst_n_in) begin
+      bank_rst_n_west <= 1'b0;
+      bank_rst_n <= '0;
+    end else begin
+      bank_rst_n_west <= core_sync_n;
+      bank_rst_n <= {BANKS{bank_rst_n_west}};
+    end
   end
 
   // Start granting credits four cycles after the reset ends
