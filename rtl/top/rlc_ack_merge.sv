@@ -130,9 +130,20 @@ module rlc_ack_merge #(
     .credit       (link_inv_credit)
   );
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no more acknowledges arrive than invalidations were sent
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       ack_within_credits: assert ((slot_load & slot_busy) == '0);
       ack_slot_found: assert (ack_valid == {slot_for[3] != '0, slot_for[2] != '0, slot_for[1] != '0, slot_for[0] != '0});
     end

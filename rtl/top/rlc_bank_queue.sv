@@ -144,9 +144,20 @@ module rlc_bank_queue (
     .data_out ({req_client, req_tag, req_line})
   );
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the queue bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       queue_no_overrun: assert (count <= COUNT_BITS'(DEPTH));
       queue_order: assert (!store_second || store_first);
     end

@@ -118,8 +118,19 @@ module rlc_client_port #(
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       client_within_credits: assert (!port_valid || (client_credits != '0));
       client_fifo_no_overrun: assert (!port_valid || !fifo_full);
     end

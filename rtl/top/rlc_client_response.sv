@@ -69,9 +69,20 @@ module rlc_client_response #(
     .data_out ({rsp_tag, rsp_data})
   );
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a line is taken only on a credit
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       response_on_credit: assert (!taking || credit_available);
       one_bank_a_cycle: assert ($onehot0(take));
     end

@@ -37,9 +37,20 @@ module rlc_credit_return #(
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no more credits come back than were granted
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       credit_return_in_range: assert (owed_next <= OWED_BITS'(CREDITS));
     end
   end

@@ -71,9 +71,20 @@ module rlc_fifo #(
   assign empty = (count == '0);
   assign full = (count == COUNT_BITS'(DEPTH));
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check for overrun and underrun
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       fifo_no_overrun: assert (!push || !full || pop);
       fifo_no_underrun: assert (!pop || !empty);
     end

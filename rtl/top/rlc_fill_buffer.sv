@@ -321,8 +321,19 @@ module rlc_fill_buffer #(
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       fill_lands_in_free_row: assert (!landing || !landed[port_id]);
       miss_for_free_row: assert (!miss_sent || !landed[miss_sent_id]);
       queued_rows_landed: assert ((queued & ~landed) == '0);

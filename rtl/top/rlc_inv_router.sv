@@ -145,9 +145,20 @@ module rlc_inv_router #(
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the link keeps to its credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       link_within_inv_credits: assert (!port_valid || (free_slot != '0));
     end
   end

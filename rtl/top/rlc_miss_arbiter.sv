@@ -119,9 +119,20 @@ module rlc_miss_arbiter #(
     .data_out ({link_miss_id, link_miss_line})
   );
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that each bank keeps to its miss credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       bank_within_miss_credits: assert ((miss_valid & queue_full & ~grant) == '0);
     end
   end

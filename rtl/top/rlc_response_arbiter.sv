@@ -85,9 +85,20 @@ module rlc_response_arbiter #(
     end
   end
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a pool serves at most one client a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       one_client_per_pool: assert ((take[0] & take[1]) == '0);
     end
   end

@@ -204,9 +204,20 @@ module rlc_response_pool #(
     .credit       (rsp_credit)
   );
 
+  // Arm the checks once the reset has reached this unit, since the start state is random
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the pool bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       pool_no_overrun: assert (!write_valid || (free_slot != '0));
       pool_no_underrun: assert ((take & ~has_line) == '0);
       pool_one_reader: assert (take != 2'b11);
