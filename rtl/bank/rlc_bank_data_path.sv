@@ -264,10 +264,15 @@ module rlc_bank_data_path (
   // Arm the checks once the reset has reached this unit, since the start state is random
   logic checks_armed;
 
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
   initial checks_armed = 1'b0;
 
+  // Wait for two reset edges in a row, since the reset stages start in a random state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_armed <= 1'b1;
     end
   end
