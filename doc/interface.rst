@@ -289,9 +289,11 @@ Reset                     Effect
 
 The core reset's partners (both clients' fabric stops and the link layer) are
 reset with it. A ring access that meets a core reset is answered with an error
-frame. Each reset is asserted asynchronously, and the endpoint leaves it on a
-rising edge of its own clock, two to three cycles after the pin rises plus the
-fixed reset stages. Invalidations that the reset discards get no acknowledge, and
+frame. Each reset is asserted asynchronously and has no minimum length. A
+core reset reaches the top's logic at the first rising edge of ``core_clk``
+after the pin falls, and the banks two edges later. The endpoint leaves a
+reset on a rising edge of its own clock, two to three cycles after the pin
+rises plus the fixed reset stages. Invalidations that the reset discards get no acknowledge, and
 the home node takes them as acknowledged, because the reset empties the
 cache.
 

@@ -36,8 +36,12 @@ reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
 reset, and every clock gate's enable includes the reset.
 
 The core reset leaves the synchronizer and passes through a chain of four
-reset registers (`rlc_reset_pipe`) before it reaches any logic, so that the
-whole endpoint leaves reset on one edge:
+reset registers before it reaches any logic, so that the whole endpoint leaves
+reset on one edge. The top's registers of this chain (stages 1 and 2, and the
+top's own 3 and 4) are cleared by the reset pin itself, so that a reset of any
+length reaches the top's logic at the next edge and the banks two edges later.
+The bank's two stages (`rlc_reset_pipe`) are plain registers, because the bank
+takes the reset as a synchronous input.
 
 =====  ==================================  ==================================
 Stage  Top's own logic                     Banks
