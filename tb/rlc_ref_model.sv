@@ -73,11 +73,14 @@ module rlc_ref_model #(
     longint      first_accept;
     longint      due;
     bit          driven;
+    longint      read_order;
   } miss_t;
 
   typedef struct {
     logic [38:0] line;
     longint      not_before;
+    int unsigned version;
+    longint      sent_order;
   } inv_item_t;
 
   typedef struct {
@@ -85,6 +88,7 @@ module rlc_ref_model #(
     int unsigned version;
     logic [1:0]  bank;
     longint      arrived;
+    longint      sent_order;
   } inv_t;
 
   typedef struct {
@@ -225,6 +229,8 @@ module rlc_ref_model #(
   fill_record_t   fill_log [$];
   fill_record_t   set_history [512][$];
   longint         fresh_count = 0;
+  longint         home_order = 0;
+  int unsigned    read_version [logic [39:0]];
 
   longint         responses_total [2] = '{0, 0};
   longint         hits_total = 0;
@@ -688,6 +694,7 @@ module rlc_ref_model #(
     else if (version > version_of(line))
       fail($sformatf("client %0d tag %h: line %h version %0d was never written", client, tag, line, version));
 
+    read_version[{client[0], line}] = version;
     responses_total[client]++;
     if (!rec.missed)
       hits_total++;
@@ -749,8 +756,9 @@ module rlc_ref_model #(
       delay = 200 + core_random(400);
     else
       delay = fill_delay_min + core_random(fill_delay_max - fill_delay_min + 1);
+    home_order++;
     misses[int'(id)] = '{line: line, version: version_of(line), sent: cycle, first_accept: first_accept,
-                         due: (delay < 0) ? NEVER : cycle + longint'(delay), driven: 0};
+                         due: (delay < 0) ? NEVER : cycle + longint'(delay), driven: 0, read_order: home_order};
     miss_count[line] = misses_of(line) + 1;
     prev_miss_first[line] = first_accept;
     note_pending_peak(id[6:5]);
@@ -901,7 +909,7 @@ module rlc_ref_model #(
       send_queue[i].push_back(item);
     end
     if (line_pool.size() != 0 && inv_queue.size() < 2 && core_random(1000) < inv_per_mille)
-      inv_queue.push_back('{line: line_pool[core_random(line_pool.size())], not_before: 0});
+      inv_queue.push_back('{line: line_pool[core_random(line_pool.size())], not_before: 0, version: 0, sent_order: 0});
   endfunction
 
   // Drive the next transfers
@@ -958,13 +966,26 @@ module rlc_ref_model #(
       end
   endfunction
 
+  // Hold a fill whose data was read after the home sent an invalidation of its line until that invalidation is
+  // acknowledged. Without this the endpoint may return the new version to a client and then the old one.
+  function automatic bit fill_waits_for_ack(input int id);
+    foreach (invs[k])
+      if (invs[k].line == misses[id].line && invs[k].sent_order < misses[id].read_order)
+        return 1;
+    foreach (inv_queue[k])
+      if (inv_queue[k].line == misses[id].line && inv_queue[k].sent_order != 0 &&
+          inv_queue[k].sent_order < misses[id].read_order)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void drive_fill();
     int         best;
     fill_item_t item;
     best = -1;
     if (!core_in_reset)
       foreach (misses[id])
-        if (!misses[id].driven && misses[id].due <= cycle + 1) begin
+        if (!misses[id].driven && misses[id].due <= cycle + 1 && !fill_waits_for_ack(id)) begin
           if (best < 0)
             best = id;
           else if (misses[id].due < misses[best].due ||
@@ -1019,8 +1040,14 @@ module rlc_ref_model #(
       next_inv_id = next_inv_id + 9'd1;
     end while (invs.exists(int'(id)));
     bank = bank_of(item.line);
-    mem_version[item.line] = version_of(item.line) + 1;
-    invs[int'(id)] = '{line: item.line, version: mem_version[item.line], bank: bank, arrived: cycle + 1};
+    if (item.sent_order == 0) begin
+      mem_version[item.line] = version_of(item.line) + 1;
+      item.version = mem_version[item.line];
+      home_order++;
+      item.sent_order = home_order;
+    end
+    invs[int'(id)] = '{line: item.line, version: item.version, bank: bank, arrived: cycle + 1,
+                       sent_order: item.sent_order};
     inv_order[bank].push_back(int'(id));
     inv_inflight[item.line] = (inv_inflight.exists(item.line) ? inv_inflight[item.line] : 0) + 1;
     inv_last[item.line] = cycle + 1;
@@ -1029,7 +1056,7 @@ module rlc_ref_model #(
     if (invs.size() > inv_peak)
       inv_peak = invs.size();
     if (trace)
-      $display("[%0d] invalidation id %h line %h version %0d", cycle + 1, id, item.line, mem_version[item.line]);
+      $display("[%0d] invalidation id %h line %h version %0d", cycle + 1, id, item.line, item.version);
     next_inv_valid = 1'b1;
     next_inv_data = {id, item.line};
   endfunction
@@ -1049,11 +1076,18 @@ module rlc_ref_model #(
   endfunction
 
   function automatic void invalidate(input logic [38:0] line);
-    inv_queue.push_back('{line: line, not_before: 0});
+    inv_queue.push_back('{line: line, not_before: 0, version: 0, sent_order: 0});
   endfunction
 
   function automatic void invalidate_at(input logic [38:0] line, input longint when);
-    inv_queue.push_back('{line: line, not_before: when});
+    inv_queue.push_back('{line: line, not_before: when, version: 0, sent_order: 0});
+  endfunction
+
+  // Write a new version at the home and send its invalidation, which the link holds until the given cycle
+  function automatic void invalidate_delayed(input logic [38:0] line, input longint when);
+    mem_version[line] = version_of(line) + 1;
+    home_order++;
+    inv_queue.push_back('{line: line, not_before: when, version: mem_version[line], sent_order: home_order});
   endfunction
 
   function automatic void inject_fill(input logic [6:0] id);
@@ -1092,6 +1126,30 @@ module rlc_ref_model #(
     if (pick >= 0)
       misses[pick].due = when;
     return pick >= 0;
+  endfunction
+
+  // Read the line again at the home for a held fill and release it
+  function automatic bit serve_held_fill(input logic [38:0] line, input bit newest, input longint when);
+    int pick;
+    pick = -1;
+    foreach (misses[id])
+      if (misses[id].line == line && misses[id].due == NEVER) begin
+        if (pick < 0)
+          pick = id;
+        else if (newest ? misses[id].sent > misses[pick].sent : misses[id].sent < misses[pick].sent)
+          pick = id;
+      end
+    if (pick >= 0) begin
+      misses[pick].version = version_of(line);
+      home_order++;
+      misses[pick].read_order = home_order;
+      misses[pick].due = when;
+    end
+    return pick >= 0;
+  endfunction
+
+  function automatic int unsigned version_read(input int client, input logic [38:0] line);
+    return read_version.exists({client[0], line}) ? read_version[{client[0], line}] : 0;
   endfunction
 
   function automatic void release_all_fills(input int spread);

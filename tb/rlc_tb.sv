@@ -798,6 +798,149 @@ module rlc_tb;
                model.misses_of(line), version);
       index++;
     end
+
+    read_order();
+    merge_after_install();
+  endtask
+
+  // Wait until the client has no outstanding request of the line
+  task automatic wait_answered(input int client, input logic [38:0] line, input string what);
+    int  waited;
+    bit  open;
+    waited = 0;
+    do begin
+      open = 0;
+      for (int k = 0; k < model.outstanding[client].size(); k++)
+        if (model.outstanding[client][k].line == line)
+          open = 1;
+      if (open) begin
+        if (waited == 2000) begin
+          model.fail($sformatf("%s: client %0d not answered on line %h after %0d cycles", what, client, line, waited));
+          return;
+        end
+        model.wait_cycles(1);
+        waited++;
+      end
+    end while (open);
+  endtask
+
+  function automatic int open_requests(input int client, input logic [38:0] line);
+    int count;
+    count = 0;
+    for (int k = 0; k < model.outstanding[client].size(); k++)
+      if (model.outstanding[client][k].line == line)
+        count++;
+    return count;
+  endfunction
+
+  // A client that read a new version must not read an older one afterwards
+  task automatic read_order();
+    logic [38:0] line;
+    int unsigned newest;
+    int unsigned first;
+    bit          early;
+
+    $display("[%0.1f ns] inv_race: read order", $realtime);
+    line = model.make_line(2'd2, 121, 9100);
+
+    // Miss from client 0 and hold its fill
+    model.hold_fills = 1;
+    model.request(0, line);
+    model.wait_misses(line, 1, "read order, first miss");
+
+    // Invalidate, so that the held fill is marked
+    model.invalidate(line);
+    model.wait_acks("read order, first invalidation");
+
+    // Miss from client 1, served with the version after the invalidation and installed
+    model.request(1, line);
+    model.wait_misses(line, 2, "read order, miss after the acknowledge");
+    model.hold_fills = 0;
+    if (!model.release_held_fill(line, 1, model.cycle + 2))
+      model.fail("bench fault: read order, no held fill for client 1");
+    wait_answered(1, line, "read order, client 1");
+    model.wait_cycles(20);
+
+    // Write again and hold the invalidation on the link, then serve the marked fill with the newest data
+    model.invalidate_delayed(line, model.cycle + 40);
+    newest = model.version_of(line);
+    if (!model.serve_held_fill(line, 0, model.cycle + 2))
+      model.fail("bench fault: read order, no held fill for client 0");
+
+    // Client 0 takes its answer, then reads the line again
+    wait_answered(0, line, "read order, client 0");
+    early = model.invs.size() != 0 || model.inv_queue.size() != 0;
+    first = model.version_read(0, line);
+    model.request(0, line);
+    model.wait_idle("read order");
+    $display("[%0.1f ns] inv_race: read order, client 0 read versions %0d and %0d after version %0d was written, %0d miss requests",
+             $realtime, first, model.version_read(0, line), newest, model.misses_of(line));
+    if (model.version_read(0, line) < first)
+      model.fail($sformatf("read order: client 0 read version %0d of line %h after it had read version %0d",
+                           model.version_read(0, line), line, first));
+    if (model.version_read(0, line) < newest)
+      model.fail($sformatf("read order: client 0 read version %0d of line %h, expected %0d or later",
+                           model.version_read(0, line), line, newest));
+    if (early)
+      model.fail("bench fault: read order, the marked fill answered client 0 before the second invalidation was acknowledged");
+  endtask
+
+  // A lookup of a line evicted while its installed entry still answers must not merge onto that entry
+  task automatic merge_after_install();
+    logic [38:0] line_a;
+    logic [38:0] line_b;
+    int          waited;
+    int          open_at_miss;
+
+    $display("[%0.1f ns] inv_race: merge after install", $realtime);
+    line_a = model.make_line(2'd1, 120, 9200);
+    line_b = model.make_line(2'd1, 120, 9201);
+
+    // Miss on two lines of an empty set, so that both take way 0, with many targets on the first
+    model.hold_fills = 1;
+    model.rsp_credit_hold[0] = 1;
+    for (int k = 0; k < 30; k++)
+      model.request(0, line_a);
+    model.request(1, line_b);
+    model.wait_misses(line_a, 1, "merge after install, line A");
+    model.wait_misses(line_b, 1, "merge after install, line B");
+    waited = 0;
+    while (model.send_queue[0].size() != 0 && waited < 500) begin
+      model.wait_cycles(1);
+      waited++;
+    end
+    model.wait_cycles(10);
+    model.hold_fills = 0;
+
+    // Install A, whose answers stop once the client's credits and the line pool are used up
+    void'(model.release_fill(line_a, model.cycle + 2));
+    model.wait_cycles(30);
+    if (open_requests(0, line_a) == 0)
+      model.fail("bench fault: merge after install, every target of line A answered before B's fill");
+
+    // Install B into the same way, then read A while its entry still holds targets
+    void'(model.release_fill(line_b, model.cycle + 2));
+    model.wait_cycles(20);
+    model.request(1, line_a);
+    model.wait_cycles(20);
+    model.rsp_credit_hold[0] = 0;
+
+    // Wait for A's second miss request
+    waited = 0;
+    while (model.misses_of(line_a) < 2 && open_requests(1, line_a) != 0 && waited < 500) begin
+      model.wait_cycles(1);
+      waited++;
+    end
+    open_at_miss = open_requests(0, line_a);
+    model.wait_idle("merge after install");
+    $display("[%0.1f ns] inv_race: merge after install, %0d miss requests for line A, %0d of its targets open at the second",
+             $realtime, model.misses_of(line_a), open_at_miss);
+    model.expect_misses(line_a, 2, "merge after install: lookup of a line evicted while its installed entry answers");
+    model.expect_misses(line_b, 1, "merge after install: line B");
+
+    // Check that A's entry still held targets, beyond the six lines of the pool and two in the response registers
+    if (open_at_miss <= 8)
+      model.fail($sformatf("bench fault: merge after install, only %0d targets of line A open at its second miss", open_at_miss));
   endtask
 
   // Replacement order in every set
