@@ -89,8 +89,9 @@ test or run that covers it. Bench runs are named as in
        random valid state after power-up or scan shift.
      - medium
      - Every clock gate's enable includes the reset.
-     - four-state simulation after reset; gate-level runs from random
-       starts (sign-off ``gatesim``)
+     - gate-level runs of the bank from all-ones and random starts (sign-off
+       ``gatesim``, 22 of 22 items after commit 0e74876); the four-state
+       simulation script after reset is not written yet (open)
    * - R10
      - A short core reset clears the ring hold register one ring edge after
        the core half acknowledged, and the ring half returns 0 as a good
