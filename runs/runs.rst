@@ -19,6 +19,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 010    bank clock tree            0.0 ps (estimate)    0        -5.0 ps (estimate)   not routed           not routed   17,925 um2 cells and SRAMs, 53%
 011    bank GDS and views         -0.7 ps (routed)     -1 ps    -11.2 ps (routed)    0 global route       0 markers    18,053 um2 cells and SRAMs, 54%
 012    bank sign-off (OPEN)       +6.1 ps              0        +5.5 ps              0 global route       0            33,592 um2 core, 53.2%
+013    bank sign-off (PASS)       +6.1 ps              0        +5.5 ps              0 global route       0            33,592 um2 core, 53.2%
 020    top global route           -40.8 ps (shift)     -41 ps   +5.8 ps              149 global route     not routed   151,457 um2, 80%
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
@@ -36,6 +37,7 @@ Records:
 * `010-bank-clock-tree.rst`_
 * `011-bank-routing.rst`_
 * `012-bank-signoff.rst`_
+* `013-bank-signoff-pass.rst`_
 * `020-top-clock-tree.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
@@ -50,4 +52,5 @@ Records:
 .. _010-bank-clock-tree.rst: 010-bank-clock-tree.rst
 .. _011-bank-routing.rst: 011-bank-routing.rst
 .. _012-bank-signoff.rst: 012-bank-signoff.rst
+.. _013-bank-signoff-pass.rst: 013-bank-signoff-pass.rst
 .. _020-top-clock-tree.rst: 020-top-clock-tree.rst
