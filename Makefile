@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/signoff.mk
 
 .PHONY: readme-picture all bench model ci ci-bank-sources ci-top-sources ci-layout clean
 

@@ -1,0 +1,177 @@
+# Sign-off of both levels and the project's own checks
+
+CHECK_BUILD = build/checks
+CHECK_THREADS ?= 2
+CHECK_VERDICTS ?= $(CHECK_BUILD)/verdicts
+RUN_CHECK = scripts/checks/run_check.sh $(CHECK_VERDICTS)
+CHECK_PNR = $(PNR_SCRIPT) -threads $(CHECK_THREADS)
+SIGNOFF_THREADS ?= $(FLOW_THREADS)
+BANK_SIGNOFF = build/signoff/rlc_bank
+TOP_SIGNOFF = build/signoff/rlc_top
+
+# Check inputs
+CHECK_BANK_DEF ?= $(BANK_SIGNOFF)/layout/final.def
+CHECK_TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+CHECK_BANK_DB ?= $(BANK_RESULTS)/6_final.odb
+CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+CHECK_BANK_SYNTH ?= $(BANK_NETLIST)
+CHECK_BANK_CLOCK_DIR ?= $(BANK_REPORTS)
+CHECK_TOP_SPEF_DIR ?= $(TOP_SIGNOFF)/parasitics
+CHECK_BANK_LEF = $(TOP_VIEWS)/rlc_bank.lef
+CHECK_TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
+
+# Check keys, as in signoff/pending
+FLAT_KEYS = flat_timing_ss_func flat_timing_ff_func flat_timing_ss_shift flat_timing_ff_shift
+LAYOUT_KEYS = slvt_share_bank slvt_share_top slvt_share_design bank_utilization bank_aspect channel_width \
+    pin_sides_bank pin_sides_top reserved_tracks_bank reserved_tracks_top routing_layers_bank routing_layers_top \
+    bank_clock_boundary
+GATE_KEYS = gate_scan_shift gate_four_state
+SIGNOFF_KEYS = $(FLAT_KEYS) $(LAYOUT_KEYS) $(GATE_KEYS)
+FLAT_BANK_KEYS = flat_bank_ss_func flat_bank_ff_func flat_bank_ss_shift flat_bank_ff_shift
+
+# Seen-to-fail cases
+SIGNOFF_CHECK_CASES = check_flat_timing_slack check_flat_timing_parasitics check_slvt_share_swap check_bank_outline \
+    check_pin_sides_bank_moved check_routing_layers_bank_m7 check_reserved_bank_probe check_flat_timing_top_tight \
+    check_slvt_share_top_swap check_pin_sides_top_moved check_channel_width_wider check_routing_layers_top_m8 \
+    check_reserved_top_probe check_bank_clock_shifted
+
+.PHONY: signoff signoff-checks signoff-check-tests $(addprefix check-,$(SIGNOFF_KEYS) $(FLAT_BANK_KEYS)) bank-clock-boundary
+
+# Build both levels, sign them off and run the own checks
+# The top is made by a second call, so that it reads the routed bank's views and clock reports. Every check runs
+# before the summary, which fails on any miss that signoff/pending does not list.
+signoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bank-final bank-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
+	-signoff run signoff/rlc_bank.toml -j $(SIGNOFF_THREADS)
+	-signoff run signoff/rlc_top.toml -j $(SIGNOFF_THREADS)
+	rm -rf $(CHECK_VERDICTS)
+	-$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-checks
+	python3 scripts/checks/summary.py --verdicts $(CHECK_VERDICTS) --keys $(SIGNOFF_KEYS) --pending signoff/pending \
+	    --report rlc_bank=$(BANK_SIGNOFF)/report.json --report rlc_top=$(TOP_SIGNOFF)/report.json
+
+signoff-checks: $(addprefix check-,$(SIGNOFF_KEYS))
+
+# Flat timing at one corner and mode
+# The key names both (flat_timing_ss_func), and every bank copy reads the bank's own parasitics under its instance.
+FLAT_LEFS = $(BANK_LEFS) $(ASAP7)/lef/fakeregfile_128x64.lef
+FLAT_TYPICAL_MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
+FLAT_ALLOWANCE = 10
+FLAT_SECONDS = 3600
+flat_corner = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(error no corner $(1))))
+flat_sdc = $(or $(FLAT_SDC),constraints/$(1)_$(2).sdc)
+flat_env = FLAT_KEY=$(1) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call bank_corner_libs,$(2)) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib" \
+    FLAT_TYPICAL_MACROS="$(FLAT_TYPICAL_MACROS)" FLAT_ALLOWANCE=$(FLAT_ALLOWANCE) FLAT_CLOCK_PINS=core_clk \
+    FLAT_REPORT=$(CHECK_BUILD)/$(1).txt
+
+$(addprefix check-,$(FLAT_KEYS)): check-flat_timing_%:
+	@mkdir -p $(CHECK_BUILD)
+	@$(RUN_CHECK) flat_timing_$* env $(call flat_env,flat_timing_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
+	    FLAT_TOP=rlc_top FLAT_NETLISTS="$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
+	    FLAT_SDC=$(call flat_sdc,rlc_top,$(word 2,$(subst _, ,$*))) \
+	    FLAT_SPEF=$(TOP_SIGNOFF)/parasitics/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    FLAT_BLOCKS="u_bank_0 u_bank_1 u_bank_2 u_bank_3" \
+	    FLAT_BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    timeout $(FLAT_SECONDS) $(CHECK_PNR) scripts/checks/flat_timing.tcl
+
+# Time the bank alone, for the seen-to-fail cases
+FLAT_BANK_SPEF_DIR ?= $(BANK_SIGNOFF)/parasitics
+$(addprefix check-,$(FLAT_BANK_KEYS)): check-flat_bank_%:
+	@mkdir -p $(CHECK_BUILD)
+	@$(RUN_CHECK) flat_bank_$* env $(call flat_env,flat_bank_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
+	    FLAT_TOP=rlc_bank FLAT_NETLISTS=$(BANK_SIGNOFF)/layout/final.v FLAT_SDC=$(call flat_sdc,rlc_bank,$(word 2,$(subst _, ,$*))) \
+	    FLAT_SPEF=$(FLAT_BANK_SPEF_DIR)/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    timeout $(FLAT_SECONDS) $(CHECK_PNR) scripts/checks/flat_timing.tcl
+
+# SLVT share
+check-slvt_share_bank check-slvt_share_top check-slvt_share_design: check-slvt_share_%:
+	@$(RUN_CHECK) slvt_share_$* python3 scripts/checks/layout_rules.py slvt --key slvt_share_$* --level $* \
+	    --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF) --max 35
+
+# Bank outline
+check-bank_utilization:
+	@$(RUN_CHECK) bank_utilization python3 scripts/checks/layout_rules.py utilization --key bank_utilization \
+	    --def $(CHECK_BANK_DEF) --synth $(CHECK_BANK_SYNTH) $(addprefix --lef ,$(BANK_LEFS)) --max 50
+
+check-bank_aspect:
+	@$(RUN_CHECK) bank_aspect python3 scripts/checks/layout_rules.py aspect --key bank_aspect --def $(CHECK_BANK_DEF) --ratio 2
+
+# Channels between the bank pairs
+check-channel_width:
+	@$(RUN_CHECK) channel_width python3 scripts/checks/layout_rules.py channel --key channel_width --def $(CHECK_TOP_DEF) \
+	    --lef $(CHECK_BANK_LEF) --block rlc_bank --max 12
+
+# Pin sides
+check-pin_sides_bank:
+	@$(RUN_CHECK) pin_sides_bank python3 scripts/checks/layout_rules.py pins --key pin_sides_bank --def $(CHECK_BANK_DEF) \
+	    --side '*=south' --layer M5
+
+check-pin_sides_top:
+	@$(RUN_CHECK) pin_sides_top python3 scripts/checks/layout_rules.py pins --key pin_sides_top --def $(CHECK_TOP_DEF) \
+	    --side 'client*=west' --side 'link_*=east' --side 'scan_*=west' --side 'ring_*=west' \
+	    --side 'core_clk=north' --side 'core_rst_n=north'
+
+# Routing layers
+check-routing_layers_bank:
+	@$(RUN_CHECK) routing_layers_bank python3 scripts/checks/layout_rules.py layers --key routing_layers_bank \
+	    --def $(CHECK_BANK_DEF) --lef $(CHECK_TECH_LEF) --signal-top M6 --top M6
+
+check-routing_layers_top:
+	@$(RUN_CHECK) routing_layers_top python3 scripts/checks/layout_rules.py layers --key routing_layers_top \
+	    --def $(CHECK_TOP_DEF) --lef $(CHECK_TECH_LEF) --signal-top M7 --top M9
+
+# Reserved M6 tracks
+check-reserved_tracks_bank:
+	@$(RUN_CHECK) reserved_tracks_bank env LAYOUT_DB=$(CHECK_BANK_DB) $(CHECK_PNR) flow/rlc_bank/check_reserved.tcl
+
+check-reserved_tracks_top:
+	@$(RUN_CHECK) reserved_tracks_top env LAYOUT_DB=$(CHECK_TOP_DB) $(CHECK_PNR) flow/rlc_top/check_reserved.tcl
+
+# Clock at the bank boundary
+check-bank_clock_boundary:
+	@$(RUN_CHECK) bank_clock_boundary $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-clock-boundary
+
+bank-clock-boundary:
+	@mkdir -p $(CHECK_BUILD)/clock
+	rm -f $(CHECK_BUILD)/clock/*.rpt
+	@for pair in $(TOP_CORNERS); do corner=$${pair%%:*}; \
+	    echo "clock report: rlc_top at $$corner"; \
+	    TOP_DB=$(CHECK_TOP_DB) TOP_SDC=$(TOP_SDC) TOP_CORNER=$$corner PLATFORM_DIR=$(ASAP7) \
+	    TOP_LIBS="$(call top_corner_libs,$${pair##*:}) $(TOP_VIEWS)/rlc_bank_$$corner.lib" \
+	    TOP_BANK_CLOCK=$(CHECK_BANK_CLOCK_DIR)/6_final_clock_$$corner.rpt TOP_REPORT=$(CHECK_BUILD)/clock/top_clock_$$corner.rpt \
+	    $(if $(CHECK_TOP_SPEF_DIR),TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$${pair##*:}.spef) \
+	    $(CHECK_PNR) flow/rlc_top/clock_report.tcl > $(CHECK_BUILD)/clock/top_clock_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_BUILD)/clock/top_clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/checks/bank_clock_offset.py --key bank_clock_boundary --banks 4 --bound 30 \
+	    $(foreach corner,slow typical fast,$(CHECK_BUILD)/clock/top_clock_$(corner).rpt)
+
+# Gate-level runs
+check-gate_scan_shift:
+	@$(RUN_CHECK) gate_scan_shift $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-scan-shift
+
+check-gate_four_state:
+	@$(RUN_CHECK) gate_four_state $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate-four-state
+
+# Run the seen-to-fail cases
+signoff-check-tests:
+	@mkdir -p $(CHECK_BUILD)/tests
+	@failed=0; \
+	for case in $(SIGNOFF_CHECK_CASES); do \
+	    sh tests/cases/$$case.sh > $(CHECK_BUILD)/tests/$$case.log 2>&1; \
+	    tail -1 $(CHECK_BUILD)/tests/$$case.log; \
+	    grep -q "^PASS: $$case$$" $(CHECK_BUILD)/tests/$$case.log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff check tests: FAIL, $$failed of $(words $(SIGNOFF_CHECK_CASES)) cases"; exit 1; fi; \
+	echo "signoff check tests: PASS, $(words $(SIGNOFF_CHECK_CASES)) of $(words $(SIGNOFF_CHECK_CASES)) cases"
+
+# Write the reserved-track probes
+$(CHECK_BUILD)/tests/bank_reserved_probe.odb: FORCE
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(CHECK_BANK_DB) PROBE_DB=$@ $(CHECK_PNR) flow/rlc_bank/reserved_probe.tcl > $(@D)/bank_reserved_probe.log 2>&1 \
+	    || { tail -5 $(@D)/bank_reserved_probe.log; exit 1; }
+
+$(CHECK_BUILD)/tests/top_reserved_probe.odb: FORCE
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(CHECK_TOP_DB) PROBE_DB=$@ $(CHECK_PNR) flow/rlc_top/reserved_probe.tcl > $(@D)/top_reserved_probe.log 2>&1 \
+	    || { tail -5 $(@D)/top_reserved_probe.log; exit 1; }
