@@ -39,7 +39,7 @@ TOP_VIEW_INPUTS = $(TOP_VIEWS)/rlc_bank_place.odb $(BANK_SDC) flow/rlc_top/bank_
 endif
 TOP_FLOORPLAN_INPUTS = $(TOP_LAYOUT_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS)/rlc_bank.lef $(addprefix flow/rlc_top/, \
     dont_use.tcl geometry.tcl pins.tcl macros.tcl reserve.tcl regions.tcl channel.tcl pdn.tcl post_floorplan.tcl \
-    scan_swap.tcl fill_taps.tcl post_tapcell.tcl fill_tap_place.tcl)
+    scan_swap.tcl fill_taps.tcl post_tapcell.tcl fill_tap_place.tcl post_pdn.tcl)
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix flow/rlc_top/, \
     scan_stitch.tcl repair_place.tcl report_place.tcl)
 
@@ -199,7 +199,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	rm -f $@
 	@$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
-	@grep -E "violations|Total wire length" $(TOP_BUILD)/route.log | tail -4
+	@grep -E "Number of violations|Total wire length =" $(TOP_BUILD)/route.log | tail -2
 	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_top/check_reserved.tcl > $(TOP_BUILD)/reserved.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(TOP_BUILD)/reserved.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 

@@ -7,7 +7,7 @@ design = "designs/rlc_top.json"
 bank_views = "build/rlc_top/views"
 
 [files]
-synth = "build/rlc_top/synth/rlc_top.v"
+synth = "build/rlc_top/netlist/rlc_top.v"
 def = "build/rlc_top/results/asap7/rlc_top/base/6_final.def"
 gds = "build/rlc_top/results/asap7/rlc_top/base/6_final.gds"
 

@@ -58,6 +58,7 @@ export TOP_PIN_LENGTH = 0.5
 
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_STRAP_PITCH = 10.752
 export TOP_MESH_PITCH = 12.0
 export TOP_BUMP_PITCH = 50.0
@@ -69,7 +70,8 @@ export TOP_FILL_TAP_ROWS = 4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_SCAN_CHAINS = 32
 export TOP_SCAN_CHAIN_LIMIT = 700
-export TOP_SCAN_EXCLUDE = *sync_stage*
+# Synchronizer stages, and the reset stages that clear with the pin (rlc_reset_tree)
+export TOP_SCAN_EXCLUDE = *sync_stage* u_reset.core_stage* u_reset.bank_rst_n*
 export TOP_SCAN_SLOW_CLOCK = ring_clk
 
 # Placement

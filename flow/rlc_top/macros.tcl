@@ -71,8 +71,16 @@ namespace eval top {
     # the register files on an M4 track. A row multiple alone left 1,260 pins off the tracks with no access point.
     set step 2.16
     set bottom [expr {round($bottom / $step) * $step}]
+    # Snap each slice to the sites and to one phase of the M5 tracks
+    # The slices' pins are reached from M5. A slice at another phase of the M5 grid than its neighbours left 316
+    # spacing and short markers at its pins after detailed routing.
+    set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+    lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+    set site_dbu [$site getWidth]
     foreach index [lsort -integer [dict keys $landing]] {
-        set x [expr {round(($left + $index * ($width + $gap)) / $site_width) * $site_width}]
+        set x_dbu [expr {round(($left + $index * ($width + $gap)) / $site_width) * $site_dbu}]
+        while {($x_dbu - $m5_origin) % $m5_step != 0} { incr x_dbu $site_dbu }
+        set x [microns $x_dbu]
         place_macro -macro_name [[dict get $landing $index] getName] -location [list $x $bottom] -orientation R0 -exact
         [dict get $landing $index] setPlacementStatus FIRM
     }

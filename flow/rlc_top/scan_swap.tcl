@@ -20,34 +20,43 @@ namespace eval top {
         return $twin
     }
 
-    # Swap every flop that has a scan twin, but the synchronizer stages
+    # Is a flop one of the stages kept out of scan (TOP_SCAN_EXCLUDE, a list of patterns)
+    proc excluded {name} {
+        foreach pattern $::env(TOP_SCAN_EXCLUDE) {
+            if {[string match $pattern $name]} { return 1 }
+        }
+        return 0
+    }
+
+    # Swap every flop that has a scan twin, but the synchronizer and reset stages
     set scan_enable [$block findNet scan_en]
     if {$scan_enable eq "NULL"} { utl::error FLW 921 "no scan_en net" }
     set swapped 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive flavour]} continue
-        if {[string match $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} continue
+        if {[excluded [$inst getName]]} continue
         set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${flavour}"]
         if {$scan_master eq "NULL"} { utl::error FLW 922 "no scan twin for $master" }
         swap_flop $inst $scan_master $scan_enable
         incr swapped
     }
 
-    # Check that only synchronizer stages stay plain
-    # The reset synchronizers keep their asynchronous clear, for which the kit has no scan flop.
+    # Check that only synchronizer and reset stages stay plain
+    # The reset synchronizers and the reset stages keep their asynchronous clear, for which the kit has no scan
+    # flop.
     set kept {}
     set unexpected {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} continue
-        if {[string match $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} {
+        if {[excluded [$inst getName]]} {
             lappend kept "[$inst getName] ($master)"
         } else {
             lappend unexpected "[$inst getName] ($master)"
         }
     }
-    puts "Scan swap: $swapped flops swapped, [llength $kept] synchronizer stages kept"
+    puts "Scan swap: $swapped flops swapped, [llength $kept] synchronizer and reset stages kept"
     foreach line $kept { puts "Scan swap: kept $line" }
     if {[llength $unexpected]} {
         utl::error FLW 923 "[llength $unexpected] flops without a scan twin: [lrange $unexpected 0 9]"
