@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
+include tb/gate/gate.mk
 
 .PHONY: readme-picture all bench model ci ci-bank-sources ci-top-sources ci-layout clean
 
