@@ -219,7 +219,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.hash
 	@ls $(BANK_RESULTS)/6_final.gds > /dev/null
 	rm -f $@ $(TOP_RESULTS)/6_final.odb
 	@$(TOP_ORFS_ROUTE) do-finish > $(TOP_BUILD)/final.log 2>&1 || { tail -20 $(TOP_BUILD)/final.log; exit 1; }
-	@grep -E "^Design area" $(TOP_BUILD)/final.log
+	@grep -E "^  Total +[0-9]" $(TOP_BUILD)/final.log | tail -1
 	@$(TOP_ORFS_ROUTE) do-gds > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@ls -l $@
 

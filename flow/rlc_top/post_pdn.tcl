@@ -1,10 +1,12 @@
 # Top grid clean-up
 
-# Keep one V6 array on each bank supply pad pair
+# Stagger the V6 cuts on each bank supply pad pair
 # Each bank pad is a pair of M6 wires 64 nm apart, and arrays on both wires stand closer than the V6 spacing
-# rule allows. The bank joins the two wires itself, so the lower array alone carries the current.
+# rule allows. The lower wire keeps its array, whose two cuts lie off the strap's centre, and the upper wire
+# gets one cut at the centre, so that both wires stay joined to the strap.
 namespace eval top {
     set block [ord::get_db_block]
+    set single [[ord::get_db_tech] findVia VIA67]
     set banks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "rlc_bank"} { lappend banks [$inst getBBox] }
@@ -31,7 +33,10 @@ namespace eval top {
                 foreach entry [lsort -integer -index 0 $arrays] {
                     lassign $entry y box
                     if {$kept ne "" && $y - $kept < 100} {
+                        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
                         odb::dbSBox_destroy $box
+                        odb::dbSBox_create $swire $single $centre_x $centre_y STRIPE
                         incr removed
                     } else {
                         set kept $y
@@ -40,5 +45,5 @@ namespace eval top {
             }
         }
     }
-    puts "Bank pads: $removed V6 arrays removed from pad pairs"
+    puts "Bank pads: $removed V6 arrays on pad pairs replaced by a single cut"
 }
