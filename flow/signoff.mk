@@ -58,6 +58,10 @@ FLAT_LEFS = $(BANK_LEFS) $(ASAP7)/lef/fakeregfile_128x64.lef
 FLAT_TYPICAL_MACROS = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
 FLAT_ALLOWANCE = 10
 FLAT_SECONDS = 3600
+FLAT_BANK_NETLIST ?= $(BANK_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_BANK_SPEF_DIR ?= $(BANK_SIGNOFF)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(TOP_SIGNOFF)/parasitics
 flat_corner = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(error no corner $(1))))
 flat_sdc = $(or $(FLAT_SDC),constraints/$(1)_$(2).sdc)
 flat_env = FLAT_KEY=$(1) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call bank_corner_libs,$(2)) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib" \
@@ -67,19 +71,18 @@ flat_env = FLAT_KEY=$(1) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call bank_corner_
 $(addprefix check-,$(FLAT_KEYS)): check-flat_timing_%:
 	@mkdir -p $(CHECK_BUILD)
 	@$(RUN_CHECK) flat_timing_$* env $(call flat_env,flat_timing_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
-	    FLAT_TOP=rlc_top FLAT_NETLISTS="$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" \
+	    FLAT_TOP=rlc_top FLAT_NETLISTS="$(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST)" \
 	    FLAT_SDC=$(call flat_sdc,rlc_top,$(word 2,$(subst _, ,$*))) \
-	    FLAT_SPEF=$(TOP_SIGNOFF)/parasitics/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    FLAT_SPEF=$(FLAT_TOP_SPEF_DIR)/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
 	    FLAT_BLOCKS="u_bank_0 u_bank_1 u_bank_2 u_bank_3" \
-	    FLAT_BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    FLAT_BLOCK_SPEF=$(FLAT_BANK_SPEF_DIR)/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
 	    timeout $(FLAT_SECONDS) $(CHECK_PNR) scripts/checks/flat_timing.tcl
 
 # Time the bank alone, for the seen-to-fail cases
-FLAT_BANK_SPEF_DIR ?= $(BANK_SIGNOFF)/parasitics
 $(addprefix check-,$(FLAT_BANK_KEYS)): check-flat_bank_%:
 	@mkdir -p $(CHECK_BUILD)
 	@$(RUN_CHECK) flat_bank_$* env $(call flat_env,flat_bank_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
-	    FLAT_TOP=rlc_bank FLAT_NETLISTS=$(BANK_SIGNOFF)/layout/final.v FLAT_SDC=$(call flat_sdc,rlc_bank,$(word 2,$(subst _, ,$*))) \
+	    FLAT_TOP=rlc_bank FLAT_NETLISTS=$(FLAT_BANK_NETLIST) FLAT_SDC=$(call flat_sdc,rlc_bank,$(word 2,$(subst _, ,$*))) \
 	    FLAT_SPEF=$(FLAT_BANK_SPEF_DIR)/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
 	    timeout $(FLAT_SECONDS) $(CHECK_PNR) scripts/checks/flat_timing.tcl
 

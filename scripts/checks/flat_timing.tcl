@@ -103,6 +103,13 @@ set hold_failing [sta::endpoint_violation_count min]
 puts [format "Flat timing: setup %+.1f ps, TNS %.1f ps, %d failing endpoints" $setup $setup_tns $setup_failing]
 puts [format "Flat timing: hold %+.1f ps, TNS %.1f ps, %d failing endpoints" $hold $hold_tns $hold_failing]
 
+# Show the worst failing endpoints and the worst path of each check
+foreach {side failing} [list max $setup_failing min $hold_failing] {
+    if {!$failing} continue
+    report_checks -path_delay $side -format end -group_path_count 10 -endpoint_path_count 1
+    report_checks -path_delay $side -format full_clock_expanded -digits 1
+}
+
 # List the boundary paths
 # A level timed alone takes its port paths instead, so that the script can be tried on the bank by itself.
 proc boundary_pins {block direction} {
@@ -137,6 +144,7 @@ foreach group $groups {
         }
         set counts {}
         set worst {}
+        set at_ports 0
         foreach {side check} {max setup min hold} {
             set ends [find_timing_paths {*}$through -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
             dict set counts $check [llength $ends]
@@ -147,11 +155,13 @@ foreach group $groups {
                 puts $report [format "%s %s %s %.2f %s %s %s" $group $direction $check $slack \
                     [get_full_name $start] [get_full_name $finish] [kind $finish]]
                 if {![dict exists $worst $check] || $slack < [dict get $worst $check]} { dict set worst $check $slack }
+                set far [expr {$direction eq "out" ? $finish : $start}]
+                if {$check eq "setup" && $group ne "ports" && [$far is_top_level_port]} { incr at_ports }
             }
         }
         if {![dict get $counts setup] || ![dict get $counts hold]} { fail "no timed path $direction of $group" }
-        set line [format "%s %s: %d paths, setup %+.1f ps, hold %+.1f ps" $group $direction [dict get $counts setup] \
-            [dict get $worst setup] [dict get $worst hold]]
+        set line [format "%s %s: %d paths, %d of them at a top port, setup %+.1f ps, hold %+.1f ps" $group $direction \
+            [dict get $counts setup] $at_ports [dict get $worst setup] [dict get $worst hold]]
         puts "Flat timing: $line"
         lappend summaries $line
         foreach check {setup hold} {

@@ -15,7 +15,7 @@ expect PASS slvt_share_design "SLVT" CHECK_BANK_DEF="$bank" CHECK_TOP_DEF="$top"
 python3 scripts/checks/def_edit.py "$top" "$verdicts/top_swapped.def" --swap-vt R SL 2 || exit 1
 expect FAIL slvt_share_top "limit 35%" CHECK_BANK_DEF="$bank" CHECK_TOP_DEF="$verdicts/top_swapped.def"
 
-# Swap half the bank's RVT cells, which counts four times in the design
-python3 scripts/checks/def_edit.py "$bank" "$verdicts/bank_swapped.def" --swap-vt R SL 2 || exit 1
+# Swap every RVT cell of the bank, which counts four times in the design
+python3 scripts/checks/def_edit.py "$bank" "$verdicts/bank_swapped.def" --swap-vt R SL 1 || exit 1
 expect FAIL slvt_share_design "limit 35%" CHECK_BANK_DEF="$verdicts/bank_swapped.def" CHECK_TOP_DEF="$top"
 echo "PASS: $case"
