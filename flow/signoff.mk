@@ -30,10 +30,10 @@ SIGNOFF_KEYS = $(FLAT_KEYS) $(LAYOUT_KEYS) $(GATE_KEYS)
 FLAT_BANK_KEYS = flat_bank_ss_func flat_bank_ff_func flat_bank_ss_shift flat_bank_ff_shift
 
 # Seen-to-fail cases
-SIGNOFF_CHECK_CASES = check_runner_summary check_flat_timing_slack check_flat_timing_parasitics check_slvt_share_swap check_bank_outline \
-    check_pin_sides_bank_moved check_routing_layers_bank_m7 check_reserved_bank_probe check_flat_timing_top_tight \
-    check_slvt_share_top_swap check_pin_sides_top_moved check_channel_width_wider check_routing_layers_top_m8 \
-    check_reserved_top_probe check_bank_clock_shifted
+SIGNOFF_CHECK_CASES = check_runner_summary check_flat_timing_slack check_flat_timing_parasitics check_slvt_share_swap \
+    check_bank_outline check_pin_sides_bank_moved check_routing_layers_bank_m7 check_reserved_bank_probe \
+    check_flat_timing_top_tight check_slvt_share_top_swap check_pin_sides_top_moved check_channel_width_wider \
+    check_routing_layers_top_m8 check_reserved_top_probe check_bank_clock_shifted
 
 .PHONY: signoff signoff-checks signoff-check-tests $(addprefix check-,$(SIGNOFF_KEYS) $(FLAT_BANK_KEYS)) bank-clock-boundary
 
