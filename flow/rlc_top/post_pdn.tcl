@@ -5,13 +5,34 @@
 # rule allows. The lower wire keeps its array, whose two cuts lie off the strap's centre, and the upper wire
 # gets one cut at the centre, so that both wires stay joined to the strap.
 namespace eval top {
-    set block [ord::get_db_block]
+    variable block [ord::get_db_block]
     set single [[ord::get_db_tech] findVia VIA67]
     set banks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "rlc_bank"} { lappend banks [$inst getBBox] }
     }
     set removed 0
+
+    # Lengthen a strap that ends within the M7 enclosure of a new cut
+    # A cut on a pad next to the core's edge would otherwise stick out of the strap's end.
+    variable m7 [[ord::get_db_tech] findLayer M7]
+    proc extend_strap {name swire x y} {
+        variable block
+        variable m7
+        set reach 27
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+                if {$x < [$box xMin] || $x > [$box xMax]} continue
+                if {[$box yMax] < $y + $reach && [$box yMax] > $y - $reach} {
+                    odb::dbSBox_create $swire $m7 [$box xMin] [$box yMax] [$box xMax] [expr {$y + $reach}] STRIPE
+                }
+                if {[$box yMin] > $y - $reach && [$box yMin] < $y + $reach} {
+                    odb::dbSBox_create $swire $m7 [$box xMin] [expr {$y - $reach}] [$box xMax] [$box yMin] STRIPE
+                }
+            }
+        }
+    }
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
             set columns [dict create]
@@ -37,6 +58,7 @@ namespace eval top {
                         set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
                         odb::dbSBox_destroy $box
                         odb::dbSBox_create $swire $single $centre_x $centre_y STRIPE
+                        extend_strap $name $swire $centre_x $centre_y
                         incr removed
                     } else {
                         set kept $y
