@@ -66,10 +66,10 @@ flat_corner = $(if $(filter ss,$(1)),SS,$(if $(filter ff,$(1)),FF,$(error no cor
 flat_sdc = $(or $(FLAT_SDC),constraints/$(1)_$(2).sdc)
 flat_env = FLAT_KEY=$(1) FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call bank_corner_libs,$(2)) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib" \
     FLAT_TYPICAL_MACROS="$(FLAT_TYPICAL_MACROS)" FLAT_ALLOWANCE=$(FLAT_ALLOWANCE) FLAT_CLOCK_PINS=core_clk \
-    FLAT_REPORT=$(CHECK_BUILD)/$(1).txt
+    FLAT_REPORT=$(CHECK_VERDICTS)/$(1).paths
 
 $(addprefix check-,$(FLAT_KEYS)): check-flat_timing_%:
-	@mkdir -p $(CHECK_BUILD)
+	@mkdir -p $(CHECK_VERDICTS)
 	@$(RUN_CHECK) flat_timing_$* env $(call flat_env,flat_timing_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
 	    FLAT_TOP=rlc_top FLAT_NETLISTS="$(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST)" \
 	    FLAT_SDC=$(call flat_sdc,rlc_top,$(word 2,$(subst _, ,$*))) \
@@ -80,7 +80,7 @@ $(addprefix check-,$(FLAT_KEYS)): check-flat_timing_%:
 
 # Time the bank alone, for the seen-to-fail cases
 $(addprefix check-,$(FLAT_BANK_KEYS)): check-flat_bank_%:
-	@mkdir -p $(CHECK_BUILD)
+	@mkdir -p $(CHECK_VERDICTS)
 	@$(RUN_CHECK) flat_bank_$* env $(call flat_env,flat_bank_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
 	    FLAT_TOP=rlc_bank FLAT_NETLISTS=$(FLAT_BANK_NETLIST) FLAT_SDC=$(call flat_sdc,rlc_bank,$(word 2,$(subst _, ,$*))) \
 	    FLAT_SPEF=$(FLAT_BANK_SPEF_DIR)/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
@@ -135,19 +135,19 @@ check-bank_clock_boundary:
 	@$(RUN_CHECK) bank_clock_boundary $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-clock-boundary
 
 bank-clock-boundary:
-	@mkdir -p $(CHECK_BUILD)/clock
-	rm -f $(CHECK_BUILD)/clock/*.rpt
+	@mkdir -p $(CHECK_VERDICTS)/clock
+	rm -f $(CHECK_VERDICTS)/clock/*.rpt
 	@for pair in $(TOP_CORNERS); do corner=$${pair%%:*}; \
 	    echo "clock report: rlc_top at $$corner"; \
 	    TOP_DB=$(CHECK_TOP_DB) TOP_SDC=$(TOP_SDC) TOP_CORNER=$$corner PLATFORM_DIR=$(ASAP7) \
 	    TOP_LIBS="$(call top_corner_libs,$${pair##*:}) $(TOP_VIEWS)/rlc_bank_$$corner.lib" \
-	    TOP_BANK_CLOCK=$(CHECK_BANK_CLOCK_DIR)/6_final_clock_$$corner.rpt TOP_REPORT=$(CHECK_BUILD)/clock/top_clock_$$corner.rpt \
+	    TOP_BANK_CLOCK=$(CHECK_BANK_CLOCK_DIR)/6_final_clock_$$corner.rpt TOP_REPORT=$(CHECK_VERDICTS)/clock/top_clock_$$corner.rpt \
 	    $(if $(CHECK_TOP_SPEF_DIR),TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$${pair##*:}.spef) \
-	    $(CHECK_PNR) flow/rlc_top/clock_report.tcl > $(CHECK_BUILD)/clock/top_clock_$$corner.log 2>&1 \
-	        || { tail -5 $(CHECK_BUILD)/clock/top_clock_$$corner.log; exit 1; }; \
+	    $(CHECK_PNR) flow/rlc_top/clock_report.tcl > $(CHECK_VERDICTS)/clock/top_clock_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_VERDICTS)/clock/top_clock_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/checks/bank_clock_offset.py --key bank_clock_boundary --banks 4 --bound 30 \
-	    $(foreach corner,slow typical fast,$(CHECK_BUILD)/clock/top_clock_$(corner).rpt)
+	    $(foreach corner,slow typical fast,$(CHECK_VERDICTS)/clock/top_clock_$(corner).rpt)
 
 # Gate-level runs
 check-gate_scan_shift:

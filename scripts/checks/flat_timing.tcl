@@ -103,11 +103,10 @@ set hold_failing [sta::endpoint_violation_count min]
 puts [format "Flat timing: setup %+.1f ps, TNS %.1f ps, %d failing endpoints" $setup $setup_tns $setup_failing]
 puts [format "Flat timing: hold %+.1f ps, TNS %.1f ps, %d failing endpoints" $hold $hold_tns $hold_failing]
 
-# Show the worst failing endpoints and the worst path of each check
+# Show the worst endpoints, and the worst path of a failing check
 foreach {side failing} [list max $setup_failing min $hold_failing] {
-    if {!$failing} continue
-    report_checks -path_delay $side -format end -group_path_count 10 -endpoint_path_count 1
-    report_checks -path_delay $side -format full_clock_expanded -digits 1
+    report_checks -path_delay $side -format end -group_path_count [expr {$failing ? 10 : 3}] -endpoint_path_count 1
+    if {$failing} { report_checks -path_delay $side -format full_clock_expanded -digits 1 }
 }
 
 # List the boundary paths
