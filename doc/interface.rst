@@ -136,7 +136,9 @@ starting no earlier than 8 and no later than 40 cycles after the first rising
 edge of ``core_clk`` at which ``core_rst_n`` is high. A partner may grant its
 own credits (response and miss credits) from cycle 16 after that edge. A credit
 pulse that arrives earlier may be lost, and a partner that sends a transfer
-without a credit breaks the protocol.
+without a credit breaks the protocol. The link grants its first miss credit
+after a core reset only once it has started a new session with the home node
+(see `Resets`_).
 
 The fill port has no flow control, because a landing-buffer slot is held for
 every pending fill. The acknowledge port has none either, because the link
@@ -175,8 +177,8 @@ Fill
 A fill is written into its landing-buffer slot and later installed in its bank.
 A fill whose slot has no miss outstanding (never sent, or already filled) is
 dropped, and the error register records it. A fill that is accepted is always
-delivered, so the link sends exactly one fill for each miss request. The delay
-between a miss request and its fill is free.
+delivered, so the link sends exactly one fill for each miss request sent since
+the last core reset. The delay between a miss request and its fill is free.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -293,9 +295,17 @@ frame. Each reset is asserted asynchronously and has no minimum length. A
 core reset reaches the top's logic at the first rising edge of ``core_clk``
 after the pin falls, and the banks two edges later. The endpoint leaves a
 reset on a rising edge of its own clock, two to three cycles after the pin
-rises plus the fixed reset stages. Invalidations that the reset discards get no acknowledge, and
-the home node takes them as acknowledged, because the reset empties the
-cache.
+rises plus the fixed reset stages.
+
+The home node is in the peer accelerator and is not reset with the core. It can
+answer a miss request sent before the reset after a new miss request has taken
+the same fill id, and the endpoint cannot tell that fill from the new one. The
+link layer therefore starts a new session with the home node after every core
+reset, before it grants its first miss credit. In the new session the home node
+drops the miss requests sent before the reset, and the link layer drops every
+fill of such a request, so that none reaches ``link_fill``. Invalidations that
+the reset discards get no acknowledge, and the home node takes them as
+acknowledged, because the reset empties the cache.
 
 No port takes a transfer while the logic behind it is in reset.
 
