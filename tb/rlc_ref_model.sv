@@ -98,6 +98,12 @@ module rlc_ref_model #(
   } fill_item_t;
 
   typedef struct {
+    int          id;
+    miss_t       miss;
+    longint      reset_at;
+  } old_miss_t;
+
+  typedef struct {
     logic [38:0] line;
     longint      arrived;
     longint      first_accept;
@@ -166,12 +172,16 @@ module rlc_ref_model #(
   int          inv_per_mille = 0;
   bit          random_reserved = 0;
   bit          ring_traffic = 0;
+  bit          link_drops_old = 1;
   logic [38:0] line_pool [$];
 
   bit          trace = 0;
 
-  initial
+  // The plusarg link_old_fills takes the link's new-session rule away, to show that the fill monitor fails
+  initial begin
     trace = $test$plusargs("trace");
+    link_drops_old = !$test$plusargs("link_old_fills");
+  end
 
   // Core side state
 
@@ -207,6 +217,12 @@ module rlc_ref_model #(
   bit             drove_fill_real;
   bit             drove_fill_in_reset;
   logic [6:0]     drove_fill_id;
+  longint         drove_fill_sent;
+  longint         drove_fill_reset_at;
+  old_miss_t      old_misses [$];
+  int             old_fills_answered = 0;
+  int             old_fills_dropped = 0;
+  int             invs_discarded = 0;
 
   inv_item_t      inv_queue [$];
   inv_t           invs [int];
@@ -434,10 +450,22 @@ module rlc_ref_model #(
     miss_held = 0;
     miss_credit_due.delete();
     drove_miss_credit = 0;
+
+    // Leave the home's misses open, since the home node is not reset and answers them later
+    foreach (misses[id])
+      if (!misses[id].driven)
+        old_misses.push_back('{id: id, miss: misses[id], reset_at: cycle});
     misses.delete();
     inject_queue.delete();
     drove_fill = 0;
     inv_queue.delete();
+
+    // Count the invalidations that the reset discarded as acknowledged, as the home node does
+    foreach (invs[id]) begin
+      if (invs[id].version > fresh_of(invs[id].line))
+        min_fresh[invs[id].line] = invs[id].version;
+      invs_discarded++;
+    end
     invs.delete();
     for (int b = 0; b < 4; b++)
       inv_order[b].delete();
@@ -835,6 +863,13 @@ module rlc_ref_model #(
     id = int'(drove_fill_id);
     if (trace)
       $display("[%0d] fill id %h%s", cycle, drove_fill_id, drove_fill_real ? "" : " (no miss outstanding)");
+
+    // Link monitor: no fill may answer a miss request sent before the latest core reset
+    if (drove_fill_sent >= 0 && drove_fill_sent < reset_edge) begin
+      fail($sformatf("link monitor: fill id %h answers a miss request sent in cycle %0d, before the core reset in cycle %0d",
+                     drove_fill_id, drove_fill_sent, reset_edge));
+      return;
+    end
     if (drove_fill_real) begin
       set_key = {bank_of(misses[id].line), misses[id].line[6:0]};
       set_history[set_key].push_back('{line: misses[id].line, arrived: cycle, first_accept: misses[id].first_accept});
@@ -979,9 +1014,32 @@ module rlc_ref_model #(
     return 0;
   endfunction
 
+  // Take the home's answers to misses sent before a core reset. The link layer started a new session at the
+  // reset, so it drops them, unless the rule is taken away.
+  function automatic void answer_old_misses();
+    for (int k = old_misses.size() - 1; k >= 0; k--)
+      if (link_drops_old && old_misses[k].miss.due <= cycle + 1) begin
+        if (trace)
+          $display("[%0d] fill id %h line %h of a miss sent in cycle %0d dropped by the link", cycle,
+                   old_misses[k].id, old_misses[k].miss.line, old_misses[k].miss.sent);
+        old_fills_answered++;
+        old_fills_dropped++;
+        old_misses.delete(k);
+      end
+  endfunction
+
+  function automatic int first_old_due();
+    for (int k = 0; k < old_misses.size(); k++)
+      if (old_misses[k].miss.due <= cycle + 1)
+        return k;
+    return -1;
+  endfunction
+
   function automatic void drive_fill();
     int         best;
+    int         old;
     fill_item_t item;
+    answer_old_misses();
     best = -1;
     if (!core_in_reset)
       foreach (misses[id])
@@ -1002,8 +1060,25 @@ module rlc_ref_model #(
       drove_fill_real = 1;
       drove_fill_in_reset = 0;
       drove_fill_id = 7'(best);
+      drove_fill_sent = misses[best].sent;
       if (core_random(100) < dup_fill_percent)
         inject_queue.push_front('{id: 7'(best), data: line_data(misses[best].line, 25'h1ff_ffff), only_at: cycle + 2});
+      return;
+    end
+
+    // Deliver an old fill in a free slot when the link keeps no new-session rule
+    old = core_in_reset ? -1 : first_old_due();
+    if (old >= 0) begin
+      next_fill_valid = 1'b1;
+      next_fill_id = 7'(old_misses[old].id);
+      next_fill_data = line_data(old_misses[old].miss.line, old_misses[old].miss.version);
+      drove_fill = 1;
+      drove_fill_real = 0;
+      drove_fill_in_reset = 0;
+      drove_fill_id = 7'(old_misses[old].id);
+      drove_fill_sent = old_misses[old].miss.sent;
+      old_fills_answered++;
+      old_misses.delete(old);
       return;
     end
 
@@ -1024,6 +1099,7 @@ module rlc_ref_model #(
       drove_fill_real = 0;
       drove_fill_in_reset = core_in_reset;
       drove_fill_id = item.id;
+      drove_fill_sent = -1;
       return;
     end
   endfunction
@@ -1156,6 +1232,21 @@ module rlc_ref_model #(
     foreach (misses[id])
       if (misses[id].due == NEVER)
         misses[id].due = cycle + 2 + core_random(spread + 1);
+    foreach (old_misses[k])
+      if (old_misses[k].miss.due == NEVER)
+        old_misses[k].miss.due = cycle + 2;
+  endfunction
+
+  // Let the home answer the misses sent before the last core reset, spread over the given cycles
+  function automatic int release_old_fills(input int spread);
+    int count;
+    count = 0;
+    foreach (old_misses[k])
+      if (old_misses[k].reset_at == reset_edge) begin
+        old_misses[k].miss.due = cycle + 2 + core_random(spread + 1);
+        count++;
+      end
+    return count;
   endfunction
 
   function automatic bit core_idle();

@@ -199,21 +199,37 @@ module rlc_tb;
     configure();
     $display("[%0.1f ns] run %s seed %0d, core clock %0.3f ns", $realtime, test, seed, period_ns);
     start_up();
-    case (test)
-      "directed":   test_directed();
-      "random":     test_random();
-      "full":       test_full();
-      "inv_race":   test_inv_race();
-      "ring":       test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "workload":   test_workload();
-      "mixed":      test_mixed();
-      "replacement": test_replacement();
-      default:      model.fail($sformatf("unknown test %s", test));
-    endcase
+    run_tests(test);
     model.finish_run();
   end
+
+  // Run the tests of a comma-separated list in turn
+  task automatic run_tests(input string names);
+    int start;
+    start = 0;
+    for (int k = 0; k <= names.len(); k++)
+      if (k == names.len() || names[k] == ",") begin
+        run_test(names.substr(start, k - 1));
+        start = k + 1;
+      end
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "directed":    test_directed();
+      "random":      test_random();
+      "full":        test_full();
+      "inv_race":    test_inv_race();
+      "ring":        test_ring();
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "workload":    test_workload();
+      "mixed":       test_mixed();
+      "replacement": test_replacement();
+      "reset_stale": test_reset_stale();
+      default:       model.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   // Settings taken at the first reset
 
@@ -1610,6 +1626,118 @@ module rlc_tb;
     $display("[%0.1f ns] mixed: %0d responses, %0d hits, %0d fills in 4000 cycles", $realtime, responses, hits, fills);
     $display("FIGURE mixed_hit_lines_per_kcycle %0d", hits / 4);
     $display("FIGURE mixed_fill_installs_per_kcycle %0d", fills / 4);
+  endtask
+
+  // Core reset while the home node still holds misses
+
+  task automatic test_reset_stale();
+    logic [38:0] old_lines [$];
+    logic [38:0] new_lines [$];
+    logic [38:0] gone;
+    int          top_entry [4];
+    int          held_old;
+    int          reused;
+    int          discarded;
+    int          answered;
+    int          dropped;
+    bit          pending;
+    int unsigned written;
+
+    $display("[%0.1f ns] reset_stale: misses left at the home by a core reset", $realtime);
+    pulse_core_reset(12);
+    wait_core_ready();
+
+    // Make one line resident, then run traffic
+    gone = model.make_line(2'd1, 40, 11000);
+    model.request(0, gone);
+    model.wait_idle("reset_stale: line to invalidate at the reset");
+    model.line_pool.delete();
+    for (int k = 0; k < 8; k++)
+      model.line_pool.push_back(model.make_line(2'(k), 24 + k, 11001 + k));
+    model.request_percent = '{60, 60};
+    model.inv_per_mille = 20;
+    model.random_traffic = 1;
+    model.wait_cycles(300);
+
+    // Miss on eight lines of every bank, with the fills held at the home
+    model.hold_fills = 1;
+    for (int k = 0; k < 32; k++)
+      old_lines.push_back(model.make_line(2'(k / 8), 32 + k % 8, 11100 + k));
+    foreach (old_lines[k])
+      model.request(k % 2, old_lines[k]);
+    foreach (old_lines[k])
+      model.wait_misses(old_lines[k], 1, "reset_stale: miss before the reset");
+
+    // Invalidate the resident line and reset the core before its acknowledge
+    model.random_traffic = 0;
+    discarded = model.invs_discarded;
+    answered = model.old_fills_answered;
+    dropped = model.old_fills_dropped;
+    written = model.version_of(gone) + 1;
+    model.invalidate(gone);
+    while (model.inv_queue.size() != 0)
+      model.wait_cycles(1);
+    pending = 0;
+    foreach (model.invs[id])
+      if (model.invs[id].line == gone)
+        pending = 1;
+    if (!pending)
+      model.fail("bench fault: reset_stale, the invalidation was acknowledged before the reset");
+    pulse_core_reset(12);
+    wait_core_ready();
+    if (model.invs_discarded == discarded)
+      model.fail("bench fault: reset_stale, the reset discarded no invalidation");
+
+    // Take every entry that an old miss holds with a new miss, and hold the new fills
+    held_old = 0;
+    top_entry = '{-1, -1, -1, -1};
+    foreach (model.old_misses[k])
+      if (model.old_misses[k].reset_at == model.reset_edge) begin
+        held_old++;
+        if (model.old_misses[k].id % 32 > top_entry[model.old_misses[k].id / 32])
+          top_entry[model.old_misses[k].id / 32] = model.old_misses[k].id % 32;
+      end
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k <= top_entry[b]; k++)
+        new_lines.push_back(model.make_line(2'(b), 48 + k, 11200 + 32 * b + k));
+    foreach (new_lines[k])
+      model.request(k % 2, new_lines[k]);
+    foreach (new_lines[k])
+      model.wait_misses(new_lines[k], 1, "reset_stale: miss after the reset");
+    reused = 0;
+    foreach (model.old_misses[k])
+      if (model.old_misses[k].reset_at == model.reset_edge && model.misses.exists(model.old_misses[k].id))
+        reused++;
+
+    // The home answers the old misses first, then the new ones
+    void'(model.release_old_fills(10));
+    model.wait_cycles(40);
+    model.hold_fills = 0;
+    model.release_all_fills(10);
+    model.wait_idle("reset_stale: fills after the reset");
+    $display("[%0.1f ns] reset_stale: %0d misses held at the home across the reset, %0d of their fill ids taken again, %0d answered and %0d dropped by the link, %0d invalidations discarded",
+             $realtime, held_old, reused, model.old_fills_answered - answered, model.old_fills_dropped - dropped,
+             model.invs_discarded - discarded);
+    if (reused == 0)
+      model.fail("bench fault: reset_stale, no fill id of an old miss was taken again");
+    if (model.old_fills_answered - answered < held_old)
+      model.fail("bench fault: reset_stale, the home did not answer every old miss");
+
+    // Ask for every line again: the new lines hit, the old ones miss once more, the invalidated line is new
+    foreach (new_lines[k])
+      model.request((k + 1) % 2, new_lines[k]);
+    foreach (old_lines[k])
+      model.request((k + 1) % 2, old_lines[k]);
+    model.request(1, gone);
+    model.wait_idle("reset_stale: lines asked for again");
+    foreach (new_lines[k])
+      model.expect_misses(new_lines[k], 1, "reset_stale: line whose fill id an old miss had held");
+    foreach (old_lines[k])
+      model.expect_misses(old_lines[k], 2, "reset_stale: line missed before the reset");
+    model.expect_misses(gone, 2, "reset_stale: line invalidated at the reset");
+    if (model.version_read(1, gone) < written)
+      model.fail($sformatf("reset_stale: line %h read version %0d after its invalidation of version %0d was discarded",
+                           gone, model.version_read(1, gone), written));
   endtask
 
 endmodule
