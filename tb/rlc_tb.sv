@@ -227,6 +227,8 @@ module rlc_tb;
       "mixed":       test_mixed();
       "replacement": test_replacement();
       "reset_stale": test_reset_stale();
+      "fill_stall":  test_fill_stall();
+      "partner_race": test_partner_race();
       default:       model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1738,6 +1740,252 @@ module rlc_tb;
     if (model.version_read(1, gone) < written)
       model.fail($sformatf("reset_stale: line %h read version %0d after its invalidation of version %0d was discarded",
                            gone, model.version_read(1, gone), written));
+  endtask
+
+  // One client withholds its response credits while a bank's misses are filled
+
+  task automatic test_fill_stall();
+    logic [38:0] lines [$];
+    int          banks [$] = '{0, 1, 2, 3};
+    int          bank;
+    longint      taken;
+    longint      filled;
+    int unsigned waits;
+
+    // Loop over queues, which Verilator does not unroll, because every unrolled copy of a wait lengthens the build
+    foreach (banks[n]) begin
+      bank = banks[n];
+      $display("[%0.1f ns] fill_stall: bank %0d, client 0 holds its response credits", $realtime, bank);
+      waits = fill_wait_cycles[bank];
+      model.rsp_credit_hold[0] = 1;
+      taken = model.responses_total[0];
+      filled = model.fills_total;
+      lines.delete();
+      for (int k = 0; k < 16; k++)
+        lines.push_back(model.make_line(2'(bank), 80 + k, 12000 + 16 * bank + k));
+
+      // Merge every request before the fills come, because lookups need the response credits that the stall takes
+      model.hold_fills = 1;
+      foreach (lines[k]) begin
+        model.request(1, lines[k]);
+        model.request(0, lines[k]);
+        model.request(0, lines[k]);
+        model.request(0, lines[k]);
+      end
+      foreach (lines[k])
+        model.wait_misses(lines[k], 1, "fill_stall: miss");
+      while (model.send_queue[0].size() != 0)
+        model.wait_cycles(1);
+      model.wait_cycles(20);
+
+      // Deliver every fill and stay stalled
+      model.hold_fills = 0;
+      model.release_all_fills(16);
+      model.wait_cycles(400);
+      $display("[%0.1f ns] fill_stall: bank %0d, %0d fills delivered, %0d of 48 answers to client 0 while it held its credits",
+               $realtime, bank, model.fills_total - filled, model.responses_total[0] - taken);
+      if (model.fills_total - filled != 16)
+        model.fail($sformatf("bench fault: fill_stall, bank %0d took %0d fills during the stall, expected 16", bank,
+                             model.fills_total - filled));
+      if (model.responses_total[0] - taken >= 48)
+        model.fail($sformatf("bench fault: fill_stall, bank %0d answered client 0 in full while it held its credits", bank));
+
+      // Release the credits, then every line must be resident
+      model.rsp_credit_hold[0] = 0;
+      model.wait_idle("fill_stall: release");
+      foreach (lines[k])
+        model.request(1, lines[k]);
+      model.wait_idle("fill_stall: lines asked for again");
+      foreach (lines[k])
+        model.expect_misses(lines[k], 1, "fill_stall: line filled while the bank was stalled");
+
+      // Check that the bank was full with a fill waiting for it
+      if (inside_checks) begin
+        $display("[%0.1f ns] fill_stall: bank %0d, %0d cycles with every fill line register busy and a fill waiting",
+                 $realtime, bank, fill_wait_cycles[bank] - waits);
+        if (fill_wait_cycles[bank] == waits)
+          model.fail($sformatf("fill_stall: bank %0d never had every fill line register busy with a fill waiting", bank));
+      end
+    end
+    if (!inside_checks)
+      $display("[%0.1f ns] fill_stall: full banks not counted, because the checks inside the design are not built in",
+               $realtime);
+  endtask
+
+  // Allocations and installs racing for one tag word
+
+  localparam int RACE_FIRST = 64;
+  localparam int RACE_PAIRS = 96;
+  localparam int RACE_END = 112;
+
+  // Book a request in the bench's copy of the set, as test=replacement does, and return its way
+  function automatic int book_request(input int key, input int pick);
+    int way;
+    way = way_of(key, pick);
+    if (way < 0) begin
+      way = victim_way(key);
+      set_way[key][way] = pick;
+      set_misses[key][pick]++;
+    end
+    touch_way(key, way);
+    return way;
+  endfunction
+
+  // Sets 64 to 95 race an allocation against an install, with the pair and offset from the set. Sets 96 to 111
+  // release two fills of one word in either order, 0 to 3 cycles apart.
+  function automatic int race_pair(input int set);
+    return (set < RACE_PAIRS) ? (set - RACE_FIRST) / 16 : (set - RACE_PAIRS) / 8;
+  endfunction
+
+  task automatic race_set(input int bank, input int set);
+    int          key;
+    int          pair;
+    int          order;
+    int          gap;
+    longint      start;
+    logic [38:0] line_b;
+    logic [38:0] line_l;
+    logic [38:0] turn;
+
+    key = 128 * bank + set;
+    pair = race_pair(set);
+    line_b = set_line[key][4];
+    line_l = set_line[key][5];
+    turn = set_line[key][2 * (1 - pair) + 1];
+
+    // B misses into the odd way of the pair, and a hit in the other pair turns the tree to the even way
+    model.hold_fills = 1;
+    if (book_request(key, 4) != 2 * pair + 1)
+      model.fail($sformatf("bench fault: partner_race, bank %0d set %0d: B not booked into way %0d", bank, set, 2 * pair + 1));
+    model.request(0, line_b);
+    model.wait_misses(line_b, 1, "partner_race: line B");
+    void'(book_request(key, 2 * (1 - pair) + 1));
+    model.request(1, turn);
+    wait_answered(1, turn, "partner_race: hit in the other pair");
+    if (victim_way(key) != 2 * pair)
+      model.fail($sformatf("bench fault: partner_race, bank %0d set %0d: victim way %0d, expected %0d", bank, set,
+                           victim_way(key), 2 * pair));
+    void'(book_request(key, 5));
+
+    if (set < RACE_PAIRS) begin
+      // Release B's fill and look L up 0 to 15 cycles later
+      start = model.cycle + 4;
+      void'(model.release_fill(line_b, start));
+      model.request_at(1, line_l, start + (set - RACE_FIRST) % 16);
+      model.wait_misses(line_l, 1, "partner_race: line L");
+      void'(model.release_fill(line_l, model.cycle + 10));
+    end else begin
+      // Miss on L as well, then release both fills
+      order = ((set - RACE_PAIRS) / 4) % 2;
+      gap = (set - RACE_PAIRS) % 4;
+      model.request(1, line_l);
+      model.wait_misses(line_l, 1, "partner_race: line L");
+      start = model.cycle + 4;
+      void'(model.release_fill(order ? line_l : line_b, start));
+      void'(model.release_fill(order ? line_b : line_l, start + gap));
+    end
+    model.hold_fills = 0;
+    wait_answered(0, line_b, "partner_race: line B");
+    wait_answered(1, line_l, "partner_race: line L");
+  endtask
+
+  function automatic bit race_key(input int key);
+    return key % 128 >= RACE_FIRST && key % 128 < RACE_END;
+  endfunction
+
+  task automatic test_partner_race();
+    int unsigned races;
+    int unsigned pairs [3];
+    int          pair;
+
+    $display("[%0.1f ns] partner_race: flush, then four lines in each set", $realtime);
+    model.ring_write(REG_CONTROL, 32'h1, "partner_race: flush");
+    model.wait_idle("partner_race: flush");
+    races = allocation_races;
+    pairs = install_pairs;
+    for (int key = 0; key < 512; key++) begin
+      if (!race_key(key))
+        continue;
+      for (int k = 0; k < SET_LINES; k++) begin
+        set_line[key][k] = model.make_line(2'(key / 128), key % 128, 30000 + SET_LINES * key + k);
+        set_misses[key][k] = 0;
+      end
+      set_way[key] = '{-1, -1, -1, -1};
+      set_tree[key] = 3'b000;
+    end
+
+    // Fill ways 0 to 3 in order
+    for (int round = 0; round < 4; round++) begin
+      for (int key = 0; key < 512; key++) begin
+        if (!race_key(key))
+          continue;
+        if (book_request(key, round) != round)
+          model.fail($sformatf("bench fault: partner_race, bank %0d set %0d: line %0d not booked into its way",
+                               key / 128, key % 128, round));
+        model.request((key + round) % 2, set_line[key][round]);
+      end
+      model.wait_idle("partner_race: ways filled in order");
+    end
+
+    // Touch the even way of the pair, then the even way of the other pair, so that the tree points at the odd way
+    for (int round = 0; round < 2; round++) begin
+      for (int key = 0; key < 512; key++) begin
+        if (!race_key(key))
+          continue;
+        pair = race_pair(key % 128);
+        void'(book_request(key, (round == 0) ? 2 * pair : 2 * (1 - pair)));
+        model.request((key + round) % 2, set_line[key][(round == 0) ? 2 * pair : 2 * (1 - pair)]);
+      end
+      model.wait_idle("partner_race: tree turned");
+    end
+
+    // Race one set at a time
+    for (int key = 0; key < 512; key++) begin
+      if (!race_key(key))
+        continue;
+      if (key % 128 == RACE_FIRST)
+        $display("[%0.1f ns] partner_race: bank %0d", $realtime, key / 128);
+      race_set(key / 128, key % 128);
+    end
+    model.wait_idle("partner_race: races");
+
+    // B and L must hit, and the lines they evicted must miss
+    for (int key = 0; key < 512; key++)
+      if (race_key(key)) begin
+        model.request(0, set_line[key][4]);
+        model.request(1, set_line[key][5]);
+      end
+    model.wait_idle("partner_race: lines installed by the races");
+    for (int key = 0; key < 512; key++)
+      if (race_key(key)) begin
+        pair = race_pair(key % 128);
+        model.request(1, set_line[key][2 * pair]);
+        model.request(0, set_line[key][2 * pair + 1]);
+      end
+    model.wait_idle("partner_race: lines evicted by the races");
+    for (int key = 0; key < 512; key++)
+      if (race_key(key)) begin
+        pair = race_pair(key % 128);
+        model.expect_misses(set_line[key][4], 1, $sformatf("partner_race: bank %0d set %0d, line B", key / 128, key % 128));
+        model.expect_misses(set_line[key][5], 1, $sformatf("partner_race: bank %0d set %0d, line L", key / 128, key % 128));
+        model.expect_misses(set_line[key][2 * pair], 2,
+                            $sformatf("partner_race: bank %0d set %0d, line evicted by L", key / 128, key % 128));
+        model.expect_misses(set_line[key][2 * pair + 1], 2,
+                            $sformatf("partner_race: bank %0d set %0d, line evicted by B", key / 128, key % 128));
+      end
+
+    // Count the races that the checks inside the bank saw
+    if (inside_checks) begin
+      $display("[%0.1f ns] partner_race: allocations in C beside an install in T to the same word: %0d; installs into both ways of a word 1, 2 and 3 cycles apart: %0d, %0d, %0d",
+               $realtime, allocation_races - races, install_pairs[0] - pairs[0], install_pairs[1] - pairs[1],
+               install_pairs[2] - pairs[2]);
+      if (allocation_races == races)
+        model.fail("partner_race: no allocation in C met an install in T to the same word");
+      if (install_pairs[0] == pairs[0])
+        model.fail("partner_race: no two installs wrote both ways of a word in consecutive cycles");
+    end else begin
+      $display("[%0.1f ns] partner_race: races not counted, because the checks inside the design are not built in", $realtime);
+    end
   endtask
 
 endmodule

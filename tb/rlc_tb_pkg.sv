@@ -19,4 +19,10 @@ package rlc_tb_pkg;
     logic [31:0] data;
   } ring_result_t;
 
+  // Counts of the checks that tb/run.sh binds inside the design. The sign-off bench builds without them.
+  bit          inside_checks = 0;
+  int unsigned fill_wait_cycles [4] = '{0, 0, 0, 0};
+  int unsigned allocation_races = 0;
+  int unsigned install_pairs [3] = '{0, 0, 0};
+
 endpackage

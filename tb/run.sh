@@ -5,6 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 design=${DESIGN:-designs/rlc_top.json}
+inside_checks=${INSIDE_CHECKS:-1}
+runs=${RUNS:-}
 build=${BUILD:-build/tb}
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-1.0}
@@ -12,20 +14,22 @@ cell_models=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5
 mkdir -p "$build/logs"
 
 # List the sources and runs of the bench
-python3 - "$design" "$build" <<'EOF' || exit 1
+python3 - "$design" "$build" "$inside_checks" "$runs" <<'EOF' || exit 1
 import json, sys
-design_path, build = sys.argv[1], sys.argv[2]
+design_path, build, inside, runs = sys.argv[1], sys.argv[2], sys.argv[3] == "1", sys.argv[4].strip()
 design = json.load(open(design_path))
 bench = design.get("bench")
 if not bench:
     sys.exit(f"{design_path} has no bench")
 files = design["files"] + bench["files"]
+if inside:
+    files += ["tb/rlc_fill_checks.sv", "tb/rlc_tag_checks.sv", "tb/rlc_checks_bind.sv"]
 with open(f"{build}/files.f", "w") as out:
     for path in ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x128.sv",
                  "tb/models/fakeregfile_128x64.sv"] + files:
         out.write(path + "\n")
 with open(f"{build}/runs.txt", "w") as out:
-    for plusargs in bench["plusargs"]:
+    for plusargs in (runs.split("\n") if runs else bench["plusargs"]):
         out.write(plusargs + "\n")
 with open(f"{build}/top.txt", "w") as out:
     out.write(bench["top"] + "\n")
@@ -33,8 +37,8 @@ EOF
 
 [ -f "$cell_models" ] || { echo "clock gate cell model $cell_models not found"; exit 1; }
 
-# Build once
-echo "building $(cat "$build/top.txt") from $design"
+# Build once, with the checks bound inside the design unless INSIDE_CHECKS=0 (for a netlist)
+echo "building $(cat "$build/top.txt") from $design, inside checks $inside_checks"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$jobs" \
   --top-module "$(cat "$build/top.txt")" -f "$build/files.f" -v "$cell_models" \
