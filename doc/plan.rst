@@ -186,7 +186,9 @@ at allocation               invalid way, else the pseudo-LRU way, and the alloca
 Partner tags are refreshed  When an install writes a tag word, each live entry whose
                             victim is the other way of that word takes the new tag. An
                             allocation in C also takes the tag of an install in T to
-                            the same word.
+                            the same word. The bank reads an install's entry the cycle
+                            before T, so that read also takes the tag of the install
+                            then in T.
 Install writes at T         The only tag SRAM write. The data write follows at C, the
                             stage where lookups read, so a lookup in C of the old line
                             still reads the old data.
@@ -233,7 +235,9 @@ Ring slave                ring frames in ``ring_clk``, request and acknowledge
 The read scheduler keeps a queue of arrived fills for each bank, picks one
 bank a cycle in turn among those with a queued fill and a fill credit, sends
 the notice and reads the row, and drives the line on the fill bus so that it
-reaches the bank's input register two cycles after the notice.
+reaches the bank's input register two cycles after the notice. A fill credit
+stands for a free fill line register, so a fill whose bank has every register
+busy stays in its landing-buffer slot until an entry of that bank is freed.
 
 Registers midway along the spine cut the east pair's responses and the west
 pair's fill bus and notices. They add one cycle of hit latency for the east
