@@ -86,7 +86,8 @@
       "+test=ring_reset",
       "+test=workload",
       "+test=mixed",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=reset_stale,fill_stall,partner_race"
     ]
   },
   "spec": "doc/interface.rst",
