@@ -41,8 +41,8 @@ the project's machine with 2 threads.
 ==========  =========  ========  ========
 Model       States     Time      Result
 ==========  =========  ========  ========
-messages    325,014    16 s      no error
-pipeline    1,453,026  74 s      no error
+messages    325,014    14 s      no error
+pipeline    1,453,026  72 s      no error
 ==========  =========  ========  ========
 
 Message model
@@ -101,7 +101,8 @@ Deadlock freedom       From every state after the reset, a state with no request
                        is stuck.
 Core reset             One core reset a run, in any state. It clears the endpoint,
                        both clients and the link, as :doc:`interface` "Resets"
-                       states.
+                       states. The fills in flight on the link are dropped, which
+                       is the link layer's new session after a reset.
 =====================  =============================================================
 
 Because the reset is allowed once, every state reached before it is reached
@@ -139,6 +140,11 @@ The stages follow :doc:`plan` "Pipeline":
   valid bit, unless its entry is marked or the invalidation in C matches its
   line. It refreshes the partner tag of every live entry whose victim is the
   other way of the word.
+* The partner tag of an install is read from its entry in the cycle before T,
+  as the bank's notice stage reads it, and takes the tag of an install in T in
+  that cycle when the two write the two ways of the word. This adds no state
+  to the search, because the value read always equals the entry's refreshed
+  partner tag, and fault 10 leaves the forwarded tag out.
 * At C a lookup compares the tags read at T with the valid bits and matches
   every entry. It hits (data read, pseudo-LRU touch), merges onto a live entry
   that is neither marked nor installed (a target row is written), or allocates
@@ -259,32 +265,34 @@ models. The state count of a failing run varies slightly between runs,
 because the two threads share the search.
 
 =========  =====  ===================================================  ===================================================  =========  =====
-messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       1,654      0 s
+messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       3,813      0 s
                   link                                                 fill in flight
-messages   2      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                36         0 s
-messages   3      a lookup merges onto a marked fill                   a response returns a version removed before the      12,240     0 s
+messages   2      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                37         0 s
+messages   3      a lookup merges onto a marked fill                   a response returns a version removed before the      31,566     1 s
                                                                        request
-messages   4      a marked fill is installed                           the same                                             13,691     0 s
-messages   5      a marked fill answers none of its merged reads       deadlock                                             313,148    8 s
-messages   6      the endpoint takes invalidations in any order        acknowledges out of order                            414        0 s
-messages   7      the home keeps waiting for invalidations that a      acknowledges out of order                            1,219      0 s
+messages   4      a marked fill is installed                           the same                                             21,934     1 s
+messages   5      a marked fill answers none of its merged reads       deadlock                                             293,581    7 s
+messages   6      the endpoint takes invalidations in any order        acknowledges out of order                            401        0 s
+messages   7      the home keeps waiting for invalidations that a      acknowledges out of order                            1,169      0 s
                   core reset discarded
-messages   8      the home serves a miss request while its             a response older than one the client already had     575,373    15 s
+messages   8      the home serves a miss request while its             a response older than one the client already had     589,376    15 s
                   invalidation of the line waits
-pipeline   1      an invalidation in C does not cancel the install     a way holds a line removed by an acknowledged        1,966      0 s
+pipeline   1      an invalidation in C does not cancel the install     a way holds a line removed by an acknowledged        1,855      0 s
                   in T                                                 invalidation
-pipeline   2      an install does not refresh the partner tags         the tag word does not match the lines of its ways    108,320    3 s
-pipeline   3      an allocation in C does not take the tag word of     the same                                             194,725    5 s
+pipeline   2      an install does not refresh the partner tags         the tag word does not match the lines of its ways    111,416    2 s
+pipeline   3      an allocation in C does not take the tag word of     the same                                             285,850    7 s
                   the install in T
-pipeline   4      a lookup merges onto an installed entry              not caught                                           1,453,026  72 s
+pipeline   4      a lookup merges onto an installed entry              not caught                                           1,453,026  68 s
 pipeline   5      request credits are granted while free entries and   the reservations overbook                            31         0 s
                   rows equal the credits outstanding
-pipeline   6      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                80         0 s
-pipeline   7      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       6,616      1 s
+pipeline   6      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                31         0 s
+pipeline   7      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       21,943     1 s
                   link                                                 fill in flight
-pipeline   8      a lookup merges onto a marked entry                  a response returns a line removed before the         16,033     0 s
+pipeline   8      a lookup merges onto a marked entry                  a response returns a line removed before the         20,598     1 s
                                                                        request
-pipeline   9      a marked entry answers none of its targets           the liveness property                                1,501,406  170 s
+pipeline   9      a marked entry answers none of its targets           the liveness property                                1,501,406  172 s
+pipeline   10     an install reads its partner tag a cycle ahead       the same as fault 2                                  110,408    3 s
+                  without the tag of the install then in T
 =========  =====  ===================================================  ===================================================  =========  =====
 
 The deadlock of message fault 5 is found by the check for stuck states. With
@@ -301,8 +309,11 @@ cycle t + 3. :doc:`plan` does not fix the cycles from ``link_fill_valid`` to the
 bank's fill notice, or from ``link_inv_valid`` to the bank's invalidation input,
 so the offsets on the link side must be swept over a window (for example 0 to
 12 cycles) until the named bank cycle is hit. These translations to the
-endpoint's ports have not been run. All lines are in one bank, and lines in one
-set share their set index.
+endpoint's ports have not been run as written. The bench runs the allocation
+bypass and the partner tag refresh in sets whose four ways are full
+(``test=partner_race``), and the core reset with fills left at the home
+(``test=reset_stale``). All lines are in one bank, and lines in one set share
+their set index.
 
 Invalidation meets the install (pipeline fault 1)
   Read line A from client 0 and hold its fill. Deliver the fill, and send the
@@ -405,6 +416,12 @@ Whether a victim may be the way being installed        Yes. The valid bits at C 
                                                        so the later install evicts the new line, which is safe.
 Order among entries for answers, miss requests and     The lowest-numbered entry first.
 notices
+What the link does with a fill of a miss request sent  It drops it, because the link layer starts a new session
+before a core reset                                    with the home node after the reset. Message fault 1 keeps
+                                                       such fills. Now in :doc:`interface` "Resets".
+When an install's partner tag is read                  In the cycle before T, with the tag of an install then in
+                                                       T to the same word. Pipeline fault 10 leaves that tag out.
+                                                       Now in :doc:`plan` "Entries".
 =====================================================  ==========================================================
 
 What the models leave out

@@ -11,6 +11,7 @@ const
   -- 7 the core reset keeps the fills in flight on the link
   -- 8 a lookup merges onto a marked entry
   -- 9 a marked entry answers none of its targets
+  -- 10 an install reads its partner tag a cycle ahead without the tag of the install then in T
   FAULT: 0;
 
   LINES: 2;
@@ -141,6 +142,7 @@ type
     landing: array [Entry] of Copy;
     sched_credits: 0..FILL_REGS;
     incoming: array [NoticeStage] of FillLine;
+    notice_partner: TagValue;
     link_fill: array [Entry] of Copy;
 
     -- Home node
@@ -382,6 +384,7 @@ begin
   s.miss_owed := MISS_CREDITS;
   s.sched_credits := 0;
   undefine s.incoming;
+  undefine s.notice_partner;
   undefine s.link_fill;
   if FAULT = 7 then
     s.link_fill := kept;
@@ -405,6 +408,7 @@ var p: System;
     answer_entry: Entry;
     found: boolean;
     e: Entry;
+    n: Entry;
     r: Row;
     w: Way;
     v: Way;
@@ -533,7 +537,20 @@ begin
     end;
     v := p.entry[e].victim;
     new_word[v] := p.entry[e].line;
-    new_word[Other(v)] := p.entry[e].partner;
+    new_word[Other(v)] := p.notice_partner;
+  end;
+
+  -- Read the partner tag of the next install a cycle ahead, as the bank reads
+  -- its entry, and take the tag of the install now in T to the same word
+  undefine s.notice_partner;
+  if !isundefined(p.incoming[1].entry) then
+    n := p.incoming[1].entry;
+    s.notice_partner := p.entry[n].partner;
+    if issue = Install & !cancel & FAULT != 10 then
+      if n != e & p.entry[n].victim = Other(v) then
+        s.notice_partner := new_word[v];
+      end;
+    end;
   end;
 
   -- D: response register
