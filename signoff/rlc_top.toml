@@ -52,6 +52,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
 
+# Reserved port bits
+[[allow]]
+what = "constant_output"
+names = ["link_miss_data[46]", "link_miss_data[47]", "link_miss_data[48]", "link_miss_data[49]", "link_miss_data[50]", "link_miss_data[51]", "link_miss_data[52]", "link_miss_data[53]", "link_miss_data[54]", "link_miss_data[55]", "link_miss_data[56]", "link_miss_data[57]", "link_miss_data[58]", "link_miss_data[59]", "link_miss_data[60]", "link_miss_data[61]", "link_miss_data[62]", "link_miss_data[63]"]
+reason = "bits 63:46 of a miss request are zero by the interface (doc/interface.rst, Miss request)"
+
+[[allow]]
+what = "unread_input"
+names = ["client0_req_data[55]", "client0_req_data[56]", "client0_req_data[57]", "client0_req_data[58]", "client0_req_data[59]", "client0_req_data[60]", "client0_req_data[61]", "client0_req_data[62]", "client0_req_data[63]", "client1_req_data[55]", "client1_req_data[56]", "client1_req_data[57]", "client1_req_data[58]", "client1_req_data[59]", "client1_req_data[60]", "client1_req_data[61]", "client1_req_data[62]", "client1_req_data[63]"]
+reason = "bits 63:55 of a client request are reserved and ignored by the interface (doc/interface.rst, Request)"
+
 # Ring to core
 [[crossing]]
 scheme = "synchroniser"
