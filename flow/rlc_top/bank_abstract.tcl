@@ -131,6 +131,48 @@ foreach name {M4 M5} {
     puts "Bank abstract: [llength $boxes] $name obstruction boxes, the port edges opened to the bank's own shapes"
 }
 
+# Cut each supply pad pin into pieces one bank strap pitch long
+# The top's drop analysis loads a pin shape at its centre, so a pad pin that spans the bank drew all its current
+# through 130 um of single-track M6 and read 7% of drop there. The bank draws its current from the pads at every
+# M5 strap, 2.688 um apart, which the pieces follow. Their ends lie 0.96 um past a multiple of that pitch, clear of
+# the top's M7 straps over both bank columns, so that every strap crossing stays inside one piece.
+set piece [expr {round(2.688 * $dbu)}]
+set phase [expr {round(0.96 * $dbu)}]
+set width [expr {[$die xMax] - [$die xMin]}]
+set cuts {}
+for {set x $phase} {$x < $width} {incr x $piece} { lappend cuts $x }
+set pieces 0
+foreach supply {VDD VSS} {
+    set start [string first "  PIN $supply\n" $text]
+    set end [string first "  END $supply\n" $text $start]
+    if {$start < 0 || $end < 0} { utl::error FLW 954 "the abstract has no pin $supply" }
+    set pin [string range $text $start $end]
+    set pattern {\n( +)RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;}
+    set result ""
+    set position 0
+    while {[regexp -start $position -indices $pattern $pin whole indent x0 y0 x1 y1]} {
+        append result [string range $pin $position [expr {[lindex $whole 0] - 1}]]
+        set left [expr {round([string range $pin {*}$x0] * $dbu)}]
+        set bottom [string range $pin {*}$y0]
+        set right [expr {round([string range $pin {*}$x1] * $dbu)}]
+        set top [string range $pin {*}$y1]
+        set spaces [string range $pin {*}$indent]
+        set edges $left
+        foreach x $cuts {
+            if {$x > $left && $x < $right} { lappend edges $x }
+        }
+        lappend edges $right
+        foreach from [lrange $edges 0 end-1] to [lrange $edges 1 end] {
+            append result "\n${spaces}RECT  [microns $from] $bottom [microns $to] $top ;"
+            incr pieces
+        }
+        set position [expr {[lindex $whole 1] + 1}]
+    }
+    append result [string range $pin $position end]
+    set text [string replace $text $start $end $result]
+}
+puts "Bank abstract: supply pads cut into $pieces pieces"
+
 set output [open $::env(TOP_VIEWS)/rlc_bank.lef w]
 puts -nonewline $output $text
 close $output

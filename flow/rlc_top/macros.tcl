@@ -63,6 +63,19 @@ namespace eval top {
     set gap $::env(TOP_LANDING_GAP)
     set row_width [expr {8 * $width + 7 * $gap}]
     set left [expr {$die_width - $::env(TOP_LANDING_EAST_MARGIN) - $row_width}]
+
+    # Put an M7 strap of each net over every slice
+    # A slice is narrower than the strap pitch, so at an arbitrary place its supply pins can miss the straps of one
+    # net and feed only through its own M4. The slice pitch is a multiple of the half strap pitch, and each slice
+    # starts 1.49 um before a strap centre, which puts one centre of each net over its pins.
+    set half [expr {$::env(TOP_STRAP_PITCH) / 2.0}]
+    set pitch [expr {$width + $gap}]
+    if {abs($pitch / $half - round($pitch / $half)) > 1e-6} {
+        utl::error FLW 969 "register file pitch $pitch um is not a multiple of the half strap pitch $half um"
+    }
+    set first_centre [expr {$::env(TOP_STRAP_PITCH) / 4.0}]
+    set phase [expr {fmod($first_centre - 1.49, $half)}]
+    set left [expr {$left - fmod($left - $phase + 100 * $half, $half)}]
     set bottom [expr {($spine_bottom + $spine_top - $height) / 2}]
     set site [[lindex [$block getRows] 0] getSite]
     set site_width [microns [$site getWidth]]

@@ -125,8 +125,16 @@ namespace eval top {
             set to [expr {($band + 1) * [llength $flops] / $count - 1}]
             set order [loop_order [lrange $by_y $from $to]]
 
+            # Buffer the scan input at its port
+            # The RTL leaves scan_in unread, so the port buffering of the floorplan passed it by.
+            set port [$block findBTerm "scan_in\[$chain\]"]
+            set pin [[lindex [$port getBPins] 0] getBBox]
+            set start [new_cell BUFx2_ASAP7_75t_R scan_start [$pin xMin] [$pin yMin]]
+            [$start findITerm A] connect [$port getNet]
+            set previous [new_net scan_start]
+            [$start findITerm Y] connect $previous
+
             # Link the chain
-            set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
             set position 0
             foreach flop $order {
                 [$flop findITerm SI] connect $previous
