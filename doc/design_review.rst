@@ -118,3 +118,15 @@ test or run that covers it. Bench runs are named as in
        insertion delay at each corner, and flat timing checks every boundary
        path at SS and FF with 5 ps of hold margin kept in the bank.
      - flat-timing script in ``make signoff``, not written yet (open)
+   * - R13
+     - After a core reset, the home node, which is not reset, answers a miss
+       request sent before the reset. A new miss request has taken the same
+       fill id, so the endpoint returns the old line for the new request,
+       installs it under the new tag and drops the new fill.
+     - high
+     - The link layer starts a new session with the home node after every
+       core reset, before its first miss credit. The home node drops the old
+       miss requests, the link layer drops every fill of one, and the home
+       takes the invalidations that the reset discarded as acknowledged.
+     - bench ``test=reset_stale``, fill monitor of the link partner (fails
+       with ``+link_old_fills``); message model, fault 1
