@@ -69,13 +69,19 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
 # Crossings between the ring and core clocks
 # The clocks are asynchronous. Each crossing is a synchronizer or a field held until its synchronized qualifier
 # arrives, so every path between them is bounded to one core period and has no hold check.
+# Bound ring to core crossings to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Bound core to ring crossings to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# No hold check from ring to core, the clocks being asynchronous
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# No hold check from core to ring, the clocks being asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Resets
 # Both resets are asserted asynchronously and released through reset synchronizers, so they are bounded to one
 # core period and have no hold check.
+# Bound the asynchronous reset assertion to one core period
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# No hold check on the asynchronous reset inputs
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
