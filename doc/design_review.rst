@@ -91,7 +91,10 @@ test or run that covers it. Bench runs are named as in
      - Every clock gate's enable includes the reset.
      - gate-level runs of the bank from all-ones and random starts (sign-off
        ``gatesim``, 22 of 22 items after commit 0e74876); the four-state
-       simulation script after reset is not written yet (open)
+       reset runs of ``make gate-four-state`` keep every control output known
+       on the RTL and netlist of both levels, but they pass with the reset
+       taken out of these enables too, because the gates clock data registers
+       only (tb/gate/README.rst)
    * - R10
      - A short core reset clears the ring hold register one ring edge after
        the core half acknowledged, and the ring half returns 0 as a good
@@ -117,7 +120,8 @@ test or run that covers it. Bench runs are named as in
      - The top's tree reaches each bank's clock pin early by the bank's
        insertion delay at each corner, and flat timing checks every boundary
        path at SS and FF with 5 ps of hold margin kept in the bank.
-     - flat-timing script in ``make signoff``, not written yet (open)
+     - flat timing of ``make signoff`` (doc/checks.rst), every boundary path
+       by bank at SS and FF in both modes, and the bank clock boundary check
    * - R13
      - After a core reset, the home node, which is not reset, answers a miss
        request sent before the reset. A new miss request has taken the same
