@@ -153,7 +153,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) $(
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/route_layers.tcl \
     flow/rlc_top/report_route.tcl
 
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/check_reserved.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/check_reserved.tcl \
+    flow/rlc_top/route_eco.tcl flow/rlc_bank/route_eco.tcl
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/final_layers.tcl \
     $(BANK_RESULTS)/6_final.gds
 
@@ -199,7 +200,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	rm -f $@
 	@$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
-	@grep -E "Number of violations|Total wire length =" $(TOP_BUILD)/route.log | tail -2
+	@grep -E "^Route ECO|Number of violations|Total wire length =" $(TOP_BUILD)/route.log | tail -5
+	@left=$$(grep -E "Number of violations" $(TOP_BUILD)/route.log | tail -1 | awk '{print $$NF}'); \
+	    if [ "$$left" != "0" ]; then echo "detailed route: $$left violations left"; rm -f $@; exit 1; fi
 	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_top/check_reserved.tcl > $(TOP_BUILD)/reserved.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(TOP_BUILD)/reserved.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 

@@ -60,7 +60,10 @@ export TOP_PIN_LENGTH = 0.5
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_STRAP_PITCH = 10.752
-export TOP_MESH_PITCH = 12.0
+# The M8 mesh is dense because the landing buffer's register files draw about 44 mW in a 120 x 34 um row, which
+# at a 12 um pitch of 1.6 um straps read 5% of drop there. 2.0 um is the widest M8 strap that the kit allows, and it needs 1.0 um of spacing.
+export TOP_MESH_PITCH = 6.0
+export TOP_MESH_WIDTH = 2.0
 export TOP_BUMP_PITCH = 50.0
 
 # Scan flops and fill bus taps

@@ -24,6 +24,11 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_route.tcl
 
+# Hold repair on the routed wires
+# After routing, 45 endpoints missed hold at FF by up to 14 ps at sign-off, mostly input port registers.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+export TOP_ROUTE_HOLD_MARGIN = 8
+
 # Final report and GDS, with the routed bank's GDS merged in
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/rlc_bank/results/asap7/rlc_bank/base/6_final.gds
