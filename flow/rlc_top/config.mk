@@ -36,7 +36,9 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export TOP_LANDING = u_fill\.u_landing_(\d)\.
 export TOP_LANDING_GAP = 7.768
-export TOP_LANDING_EAST_MARGIN = 12.0
+# The row is centred on the VDD bump column at x = 425 um. The last VDD bump column lies at 475 um, and a row
+# that ended 12 um from the east edge read 3.2% of drop at its east slices.
+export TOP_LANDING_EAST_MARGIN = 43.0
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/post_tapcell.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -60,8 +62,9 @@ export TOP_PIN_LENGTH = 0.5
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_STRAP_PITCH = 10.752
-# The M8 mesh is dense because the landing buffer's register files draw about 44 mW in a 120 x 34 um row, which
-# at a 12 um pitch of 1.6 um straps read 5% of drop there. 2.0 um is the widest M8 strap that the kit allows, and it needs 1.0 um of spacing.
+# The M8 mesh is dense because the landing buffer's register files draw about 56 mW in a 120 x 34 um row, which
+# at a 12 um pitch of 1.6 um straps read 5% of drop there. 2.0 um is the widest M8 strap that the kit allows,
+# and it needs 1.0 um of spacing.
 export TOP_MESH_PITCH = 6.0
 export TOP_MESH_WIDTH = 2.0
 export TOP_BUMP_PITCH = 50.0
