@@ -201,7 +201,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	@$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
 	@grep -E "^Route ECO|Number of violations|Total wire length =" $(TOP_BUILD)/route.log | tail -5
-	@left=$$(grep -E "Number of violations" $(TOP_BUILD)/route.log | tail -1 | awk '{print $$NF}'); \
+	@left=$$(grep -E "Number of violations" $(TOP_BUILD)/route.log | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'); \
 	    if [ "$$left" != "0" ]; then echo "detailed route: $$left violations left"; rm -f $@; exit 1; fi
 	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_top/check_reserved.tcl > $(TOP_BUILD)/reserved.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(TOP_BUILD)/reserved.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
