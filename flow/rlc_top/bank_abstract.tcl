@@ -54,7 +54,9 @@ if {[regsub -all $pattern $text "\\1[join $rects \n]\n" text] != 1} {
 # Replace the M4 and M5 obstructions along the port edges by the bank's own shapes there
 # The whole-layer obstruction ran 0.023 um past the edges and buried the M5 pins, so the router found no access
 # point on any of them. Inside the edge bands each wire, via and supply shape is blocked as it is, since the
-# router keeps its spacing to an obstruction, and the shapes of a pin's own net over the pin are left to it.
+# router keeps its spacing to an obstruction. A shape of a pin's own net over the pin is blocked only above the
+# pin, which leaves the pin open to the router. Left open above the pin, such a shape let the top's wire to
+# rsp_data[416] cross the bank's own wire of rsp_data[470] in the merged GDS.
 set band [expr {round(1.0 * $dbu)}]
 foreach name {M4 M5} {
     set layer [$tech findLayer $name]
@@ -71,18 +73,18 @@ foreach name {M4 M5} {
     foreach term [$block getBTerms] {
         foreach pin [$term getBPins] {
             foreach box [$pin getBoxes] {
-                if {[$box getTechLayer] eq $layer} { lappend pins [list [$box xMin] [$box xMax]] }
+                if {[$box getTechLayer] eq $layer} { lappend pins [list [$box xMin] [$box xMax] [$box yMax] [$term getNet]] }
             }
         }
     }
-    proc over_pin {net box} {
+    proc keep_beside_pin {net box} {
         upvar pins pins
-        if {![llength [$net getBTerms]]} { return 0 }
         lassign $box x0 y0 x1 y1
         foreach pin $pins {
-            if {$x0 >= [lindex $pin 0] - 24 && $x1 <= [lindex $pin 1] + 24} { return 1 }
+            lassign $pin left right top owner
+            if {$owner eq $net && $x0 >= $left - 24 && $x1 <= $right + 24} { set y0 [expr {max($y0, $top)}] }
         }
-        return 0
+        if {$y0 < $y1} { uplevel 1 [list keep [list $x0 $y0 $x1 $y1]] }
     }
     set shape [odb::dbShape]
     foreach net [$block getNets] {
@@ -99,12 +101,12 @@ foreach name {M4 M5} {
                         if {[$box getTechLayer] eq $layer} {
                             set part [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
                                 [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
-                            if {![over_pin $net $part]} { keep $part }
+                            keep_beside_pin $net $part
                         }
                     }
                 } elseif {[$shape getTechLayer] eq $layer} {
                     set part [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                    if {![over_pin $net $part]} { keep $part }
+                    keep_beside_pin $net $part
                 }
             }
         }
