@@ -44,7 +44,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix flow
     scan_stitch.tcl repair_place.tcl report_place.tcl)
 
 .PHONY: top-views top-netlist top-netlist-check top-floorplan top-place top-route-estimate top-picture top-check top-place-early \
-    top-cts top-grt top-route top-final top-route-check-test clean-top
+    top-cts top-grt top-route top-final top-route-check-test top-ir-estimate clean-top
 
 top-views: $(TOP_VIEWS)/rlc_bank.lef
 top-netlist: $(TOP_LAYOUT_NETLIST) top-netlist-check
@@ -235,6 +235,19 @@ top-route-estimate: $(TOP_RESULTS)/3_place.odb
 	$(PNR_SCRIPT) flow/rlc_top/congestion.tcl > $(TOP_BUILD)/congestion.log 2>&1 || { tail -20 $(TOP_BUILD)/congestion.log; exit 1; }
 	@grep -E "^Total|^M[2-7] " $(TOP_BUILD)/congestion.log | tail -8
 	@head -3 $(TOP_REPORTS)/grt_setup.rpt
+
+# Static drop estimate of the routed top, fed at the bump sources of signoff/rlc_top_bumps.toml
+# It needs no workload, so a grid can be judged in minutes. It read 0.1 to 0.4 points above sign-off at the
+# register files of run 021.
+TOP_ESTIMATE = $(TOP_BUILD)/ir_estimate
+top-ir-estimate: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_ESTIMATE)
+	@python3 scripts/bump_vsrc.py signoff/rlc_top_bumps.toml $(TOP_ESTIMATE)
+	@TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) TOP_SOURCES=$(TOP_ESTIMATE) TOP_BANK_WATTS=0.07502 \
+	TOP_REGFILE_WATTS=0.00702 TOP_LIBS="$(TOP_TYPICAL_LIBS) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib $(TOP_VIEWS)/rlc_bank_typical.lib" \
+	$(PNR_SCRIPT) -threads $(TOP_THREADS) flow/rlc_top/ir_estimate.tcl > $(TOP_ESTIMATE)/estimate.log 2>&1 \
+	    || { tail -20 $(TOP_ESTIMATE)/estimate.log; exit 1; }
+	@grep -E "^Net|Percentage drop" $(TOP_ESTIMATE)/estimate.log
 
 # Pictures of the placed top
 top-picture: $(TOP_RESULTS)/3_place.odb

@@ -136,10 +136,10 @@ foreach name {M4 M5} {
 # Cut each supply pad pin into pieces one bank strap pitch long
 # The top's drop analysis loads a pin shape at its centre, so a pad pin that spans the bank drew all its current
 # through 130 um of single-track M6 and read 7% of drop there. The bank draws its current from the pads at every
-# M5 strap, 2.688 um apart, which the pieces follow. Their ends lie 0.96 um past a multiple of that pitch, clear of
-# the top's M7 straps over both bank columns, so that every strap crossing stays inside one piece.
+# M5 strap, 2.688 um apart, which the pieces follow. Their ends lie 1.112 um past a multiple of that pitch, clear
+# of the top's M7 straps over both bank columns, so that every strap crossing stays inside one piece.
 set piece [expr {round(2.688 * $dbu)}]
-set phase [expr {round(0.96 * $dbu)}]
+set phase [expr {round(1.112 * $dbu)}]
 set width [expr {[$die xMax] - [$die xMin]}]
 set cuts {}
 for {set x $phase} {$x < $width} {incr x $piece} { lappend cuts $x }

@@ -61,7 +61,12 @@ export TOP_PIN_LENGTH = 0.5
 # Power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
-export TOP_STRAP_PITCH = 10.752
+# M7 straps of each net every 5.376 um, twice the bank's strap pitch. At 10.752 um the landing buffer's row and
+# the west edge read 2.3% to 3.4% of drop in the flow's own estimate, and 1.7% to 1.9% at this pitch.
+export TOP_STRAP_PITCH = 5.376
+# The first strap centre. With the last strap 1.5 um inside the east edge, its via stacks keep their spacing to
+# the link ports' M6 pins there, and no strap straddles a bank's edge.
+export TOP_STRAP_OFFSET = 2.84
 # The M8 mesh is dense because the landing buffer's register files draw about 56 mW in a 120 x 34 um row, which
 # at a 12 um pitch of 1.6 um straps read 5% of drop there. 2.0 um is the widest M8 strap that the kit allows,
 # and it needs 1.0 um of spacing.

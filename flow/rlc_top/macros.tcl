@@ -73,7 +73,7 @@ namespace eval top {
     if {abs($pitch / $half - round($pitch / $half)) > 1e-6} {
         utl::error FLW 969 "register file pitch $pitch um is not a multiple of the half strap pitch $half um"
     }
-    set first_centre [expr {$::env(TOP_STRAP_PITCH) / 4.0}]
+    set first_centre $::env(TOP_STRAP_OFFSET)
     set phase [expr {fmod($first_centre - 1.49, $half)}]
     set left [expr {$left - fmod($left - $phase + 100 * $half, $half)}]
     set bottom [expr {($spine_bottom + $spine_top - $height) / 2}]

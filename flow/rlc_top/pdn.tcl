@@ -17,7 +17,7 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch \
-    -offset [expr {$strap_pitch / 4}]
+    -offset $::env(TOP_STRAP_OFFSET)
 set mesh_width $::env(TOP_MESH_WIDTH)
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch / 4}] -extend_to_boundary

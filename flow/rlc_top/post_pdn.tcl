@@ -12,28 +12,41 @@ namespace eval top {
         if {[[$inst getMaster] getName] eq "rlc_bank"} { lappend banks [$inst getBBox] }
     }
     set removed 0
+    set partial 0
+    set strap_width 544
 
     # Lengthen a strap that ends within the M7 enclosure of a new cut
     # A cut on a pad next to the core's edge would otherwise stick out of the strap's end.
     variable m7 [[ord::get_db_tech] findLayer M7]
-    proc extend_strap {name swire x y} {
+    proc strap_ends {name} {
         variable block
         variable m7
-        set reach 27
+        set ends {}
         foreach wire [[$block findNet $name] getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia] || [$box getTechLayer] ne $m7} continue
-                if {$x < [$box xMin] || $x > [$box xMax]} continue
-                if {[$box yMax] < $y + $reach && [$box yMax] > $y - $reach} {
-                    odb::dbSBox_create $swire $m7 [$box xMin] [$box yMax] [$box xMax] [expr {$y + $reach}] STRIPE
-                }
-                if {[$box yMin] > $y - $reach && [$box yMin] < $y + $reach} {
-                    odb::dbSBox_create $swire $m7 [$box xMin] [expr {$y - $reach}] [$box xMax] [$box yMin] STRIPE
-                }
+                lappend ends [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+        return $ends
+    }
+    proc extend_strap {straps swire x y} {
+        variable m7
+        set reach 27
+        foreach strap $straps {
+            lassign $strap left right bottom top
+            if {$x < $left || $x > $right} continue
+            if {$top < $y + $reach && $top > $y - $reach} {
+                odb::dbSBox_create $swire $m7 $left $top $right [expr {$y + $reach}] STRIPE
+            }
+            if {$bottom > $y - $reach && $bottom < $y + $reach} {
+                odb::dbSBox_create $swire $m7 $left [expr {$y - $reach}] $right $bottom STRIPE
             }
         }
     }
+
     foreach name {VDD VSS} {
+        set straps [strap_ends $name]
         foreach swire [[$block findNet $name] getSWires] {
             set columns [dict create]
             foreach box [$swire getWires] {
@@ -47,7 +60,16 @@ namespace eval top {
                 foreach bank $banks {
                     if {$x >= [$bank xMin] && $x <= [$bank xMax] && $y >= [$bank yMin] && $y <= [$bank yMax]} { set over 1 }
                 }
-                if {$over} { dict lappend columns $x [list $y $box] }
+                if {!$over} continue
+
+                # Drop the arrays where a strap only partly crosses the pad's end
+                # Such a strap straddles the bank's edge, and its narrow arrays stand too close to one another.
+                if {[$box xMax] - [$box xMin] < $strap_width} {
+                    odb::dbSBox_destroy $box
+                    incr partial
+                    continue
+                }
+                dict lappend columns $x [list $y $box]
             }
             dict for {x arrays} $columns {
                 set kept ""
@@ -58,7 +80,7 @@ namespace eval top {
                         set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
                         odb::dbSBox_destroy $box
                         odb::dbSBox_create $swire $single $centre_x $centre_y STRIPE
-                        extend_strap $name $swire $centre_x $centre_y
+                        extend_strap $straps $swire $centre_x $centre_y
                         incr removed
                     } else {
                         set kept $y
@@ -67,5 +89,5 @@ namespace eval top {
             }
         }
     }
-    puts "Bank pads: $removed V6 arrays on pad pairs replaced by a single cut"
+    puts "Bank pads: $removed V6 arrays on pad pairs replaced by a single cut, $partial arrays at pad ends removed"
 }
