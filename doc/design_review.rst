@@ -134,3 +134,18 @@ test or run that covers it. Bench runs are named as in
        takes the invalidations that the reset discarded as acknowledged.
      - bench ``test=reset_stale``, fill monitor of the link partner (fails
        with ``+link_old_fills``); message model, fault 1
+   * - R14
+     - The top's drop analysis sees each bank as an abstract, and the plan
+       gives power for single SRAMs only, so the four banks' current (about
+       300 mW) could be missing from the top's mesh. The bank's own analysis
+       takes its M6 pads as ideal sources, so neither level would see the
+       drop above the pads.
+     - high
+     - The top's sign-off loads each bank copy with the power of the bank's
+       own sign-off run (75.0 mW). The bank abstract cuts each supply pad
+       into 2.688 um pieces, one for each bank M5 strap, so that the load
+       reaches the pads where the bank draws it, and the top's M7 straps
+       cross every pad of their net.
+     - top sign-off ``power`` and ``ir`` (runs/021); the drop along the pad
+       between a bank strap and the nearest top strap is estimated at 0.1%
+       and is in neither analysis
