@@ -21,6 +21,8 @@ Run    Stage reached              WNS                  TNS      Hold            
 012    bank sign-off (OPEN)       +6.1 ps              0        +5.5 ps              0 global route       0            33,592 um2 core, 53.2%
 013    bank sign-off (PASS)       +6.1 ps              0        +5.5 ps              0 global route       0            33,592 um2 core, 53.2%
 020    top global route           -40.8 ps (shift)     -41 ps   +5.8 ps              149 global route     not routed   151,457 um2, 80%
+021    top sign-off (FAIL)        +42.7 ps             0        +5.4 ps              0 over the tracks    3,831 deck   190,023 um2 die, 80%
+022    RTL freeze (0e74876)       --                   --       --                   --                   --           --
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -39,6 +41,8 @@ Records:
 * `012-bank-signoff.rst`_
 * `013-bank-signoff-pass.rst`_
 * `020-top-clock-tree.rst`_
+* `021-top-routing.rst`_
+* `022-rtl-freeze.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -54,3 +58,5 @@ Records:
 .. _012-bank-signoff.rst: 012-bank-signoff.rst
 .. _013-bank-signoff-pass.rst: 013-bank-signoff-pass.rst
 .. _020-top-clock-tree.rst: 020-top-clock-tree.rst
+.. _021-top-routing.rst: 021-top-routing.rst
+.. _022-rtl-freeze.rst: 022-rtl-freeze.rst
