@@ -169,6 +169,26 @@ there.
 Results
 -------
 
+On the final layouts (the bank of run 013, the top of commit ``fb4dec4``,
+run 021), ``make signoff-checks`` passes all 19 keys:
+
+==========================  ==============================================================
+Key                         Figure
+==========================  ==============================================================
+``flat_timing_ss_func``     setup +39.7 ps, hold +10.8 ps, boundary +76.6 ps and +23.7 ps
+``flat_timing_ff_func``     setup +271.3 ps, hold +5.4 ps, boundary +271.3 ps and +20.9 ps
+``flat_timing_ss_shift``    setup +200.5 ps, hold +10.8 ps
+``flat_timing_ff_shift``    setup +598.3 ps, hold +5.4 ps
+``slvt_share_*``            5.8% bank, 8.1% top, 6.7% design
+``bank_clock_boundary``     +0.6 to +23.9 ps from the spine registers' mean, bound 30 ps
+``gate_scan_shift``         16 of 16 bank chains, 96 of 96 top chains
+``gate_four_state``         every control output known after reset at both levels
+==========================  ==============================================================
+
+The shift-mode misses described below were cleared by budgeting the ring
+chain's scan ports against ``ring_clk``. The rest of this section keeps the
+figures of the first top layout.
+
 These figures come from ``make check-KEY`` on two sets of inputs. The bank's
 are its sign-off outputs of run 013 (``build/signoff/rlc_bank``). The top's
 are the layout and parasitics that the top's first whole sign-off run wrote
