@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the 1:2 partition at 50% utilization, 259.2 um by 129.6 um on the row and track grid
+[[goal]]
+figure = "die_area_um2"
+max = 33600

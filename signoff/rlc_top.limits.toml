@@ -74,3 +74,8 @@ min = 1900
 [[goal]]
 figure = "bench_fill_installs_per_kcycle"
 min = 950
+
+# Outline at RTL freeze: two partition widths and one channel of 10.368 um, by two partition heights and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 190100
