@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/signoff.mk
+include flow/kit.mk
 include tb/gate/gate.mk
 
 .PHONY: readme-picture pictures all bench model ci ci-bank-sources ci-top-sources ci-layout clean

@@ -295,3 +295,229 @@ design at one corner each and do not judge slew, capacitance or fanout, which
 the sign-off command judges at each level. The gate-level checks are the
 targets of ``tb/gate/gate.mk``, and their verdicts are those targets' own
 PASS and FAIL lines.
+
+Kit update and ECO figures
+--------------------------
+
+The kit update of the requirements (section 11, "ECO") bans the inverters
+and integrated clock gates below drive 2 in every Vt and every SLVT
+flip-flop, and raises the capacitance of M2 to M7 by 10% in both the
+extraction rules and the layer RC. The kit in ``$FLOW_HOME/platforms/asap7``
+stays as installed. To write the updated files, run::
+
+    make kit-update
+
+``scripts/kit_update.py`` reads the kit's files and writes these into
+``build/kit_update``:
+
+========================  =====================================================================
+File                      Contents
+========================  =====================================================================
+``rcx_patterns.rules``    the kit's extraction rules with every M2 to M7 capacitance term
+                          raised by 10%
+``set_rc.tcl``            the kit's layer RC with M2 to M7 capacitance raised by 10%, for use
+                          as the flow's ``SET_RC_TCL``
+``banned_cells.txt``      the banned cells, one a line, under a header that says how the list
+                          was found
+``replacements.txt``      each banned cell and its replacement, one pair a line
+``summary.txt``           the terms changed per layer and table kind, some values before and
+                          after, and the banned cells per group and Vt
+========================  =====================================================================
+
+The target stamps the kit files, the Liberty files and the script by their
+content, so it reruns only when one of them changes. It removes its old
+outputs before each run, so that a failed run leaves nothing behind for the
+flow to read. The log is ``build/kit_update/kit_update.log``.
+
+Extraction rules and layer RC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of a ``DIST`` table in the OpenRCX rules holds four numbers. In the
+``OVER``, ``UNDER``, ``DIAGUNDER`` and ``OVERUNDER`` tables they are the
+spacing, the coupling capacitance, the fringe capacitance and the
+resistance. The script multiplies the second and third by 1.10 in the tables
+of Metal 2 to Metal 7 and leaves the resistance alone. ``RESOVER`` rows hold
+two spacings, a width and the resistance, and no capacitance, so they are
+copied unchanged, as is every table of M1, M8, M9 and M10. Note that the M1,
+M8 and M9 tables that count capacitance to a neighbour on M2 to M7 are left
+as the kit has them, because the update names the layer of the wire.
+
+In ``setRC.tcl`` the ``-capacitance`` of ``set_layer_rc`` for M2 to M7 is
+raised by 10%. The two ``set_wire_rc`` averages (``-signal`` and
+``-clock``) are raised by the same 10%, because nearly all of their wire lies
+on these layers. The header of the written ``set_rc.tcl`` says so. M1, the
+vias and every resistance are unchanged.
+
+The script fails, writing nothing, on a file it cannot read, on any line of
+the rules it does not recognize, on a ``DIST`` table whose row count differs
+from its header, on rules that end inside a table or without ``END
+DensityModel``, and when no term of one of the six layers, or no
+capacitance of one layer or average in ``setRC.tcl``, was changed.
+
+``make kit-update`` on the kit in ``$FLOW_HOME`` changes 2,865 rule terms
+(zero terms stay zero):
+
+=======  ======  =======  ===========  ===========  =======
+Layer    OVER    UNDER    DIAGUNDER    OVERUNDER    Total
+=======  ======  =======  ===========  ===========  =======
+M2       39      146      21           125          331
+M3       59      125      12           220          416
+M4       85      107      23           299          514
+M5       108     87       23           328          546
+M6       137     68       27           330          562
+M7       161     45       26           264          496
+=======  ======  =======  ===========  ===========  =======
+
+For example, the first coupling term of ``Metal 2 OVER 0`` goes from
+9.61991e-05 to 0.000105819, and the M2 layer capacitance from 1.84542E-01 to
+2.02996E-01. To see that OpenRCX reads the written rules, the bank's routed
+DEF (``6_final.def`` of the bank build of 20 December 2026) was extracted
+once with the kit's rules and once with the updated ones, each after
+sourcing the matching layer RC. The total wire capacitance of its 35,055
+nets went from 41.58 to 45.74 pF (1.1000 times), and the total resistance
+was the same in both.
+
+Banned cells and replacements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells are found by query over the Liberty files that synthesis reads
+(``BANK_SYNTH_LIBS``: the AO, INVBUF, OA, SEQ and SIMPLE libraries of LVT,
+RVT and SLVT at SS):
+
+* an inverter is a cell with one input and one output whose ``function`` is
+  the inverted input,
+* a clock gate is a cell with the ``clock_gating_integrated_cell``
+  attribute,
+* a flip-flop is a cell with an ``ff`` group.
+
+The Liberty gives no drive strength, so the drive is read from the cell
+name as the kit writes it (``x1`` is 1, ``xp33`` is 0.33, ``x2p67DC`` is
+2.67). Inverters and clock gates below drive 2 are banned in every Vt, and
+every flip-flop whose name ends in ``_SL``. As a cross-check the script fails
+if one of the cells that the update names (``KIT_NAMED_CELLS``: ``INVx1``,
+``INVxp33``, ``INVxp67`` and ``ICGx1``) is not found in every Vt.
+
+The query finds 29 cells: 9 inverters and 3 clock gates (``INVx1``,
+``INVxp33``, ``INVxp67`` and ``ICGx1`` in each Vt) and 17 SLVT flip-flops
+(``DFFASRHQNx1``, ``DFFHQNx1`` to ``x3``, ``DFFHQx4``, ``DFFLQNx1`` to ``x3``,
+``DFFLQx4``, ``SDFHx1`` to ``x4`` and ``SDFLx1`` to ``x4``). An inverter or a
+clock gate is replaced by the smallest larger drive of its own family and Vt
+that is not banned, with the same pins, directions and functions (every
+inverter by ``INVx2``, ``ICGx1`` by ``ICGx2``). An SLVT flip-flop is replaced
+by the cell of the same name in LVT, which must exist with the same pins,
+the same ``ff`` group and the same output functions. The script fails if a
+cell has no such replacement.
+
+ECO figures
+~~~~~~~~~~~
+
+``scripts/checks/eco_figures.py`` judges the result of the ECO on a level's
+DEF files. Each sub-command prints its progress and ends with a ``PASS:`` or
+``FAIL:`` line with its figures. It exits with 1 on a failure and on any
+input that it cannot read: a missing file, a section whose entry count
+differs from its header, a DEF without ``END DESIGN``, or a master that no
+LEF given describes.
+
+============  ===========================================================  ======================
+Command       Judges                                                       Bound
+============  ===========================================================  ======================
+``banned``    instances of the banned cells in a DEF, per cell             none
+``changed``   instances added, removed, resized or moved between the       at most 5% (``--max``)
+              start and the final DEF of a level
+``macros``    macros, outline and pins of the start and the final DEF      no difference
+============  ===========================================================  ======================
+
+For the bank, for example::
+
+    python3 scripts/checks/eco_figures.py banned --def FINAL.def --banned build/kit_update/banned_cells.txt
+    python3 scripts/checks/eco_figures.py changed --start START.def --final FINAL.def \
+        --replacements build/kit_update/replacements.txt --lef CELLS.lef ... --max 5
+    python3 scripts/checks/eco_figures.py macros --start START.def --final FINAL.def --lef CELLS.lef ...
+
+Give ``changed`` and ``macros`` the cell LEFs of every Vt and the LEFs of
+the macros (the SRAMs for the bank, the bank abstract and the register file
+for the top). With ``--report-only``, ``banned`` prints its counts and passes,
+which serves on a layout from before the ECO.
+
+``changed`` pairs the instances of both DEFs by name and counts exactly
+this:
+
+* Fill, tap and decap cells (LEF class ``CORE SPACER`` or ``CORE WELLTAP``)
+  are left out of both DEFs. Every other instance, macros included, counts.
+* A like-for-like swap is an instance whose start master is in the
+  replacement list and whose final master is its listed replacement, at the
+  same location and orientation. Swaps are reported apart and not counted as
+  changes.
+* Added and removed instances are those found in one DEF only. An instance
+  in both is changed if its master, location or orientation differs, and is
+  counted once if both its master and its place changed. A change of
+  placement status alone (``PLACED`` to ``FIXED``) is not counted.
+* The changed share is (added + removed + changed) over the start count.
+
+``macros`` compares every instance whose master has LEF class ``BLOCK`` by
+name, master, location and orientation, the ``DIEAREA`` points, and every
+pin of the ``PINS`` section by name, attributes (net, direction, use) and
+the layer, shape and placement of each port.
+
+Before the ECO, the final DEFs of the bank and the top (the builds of 20
+December 2026) hold 4,251 and 4,924 instances of banned cells. The top's
+count is of its own cells, since each bank is one macro instance there:
+
+=============================  ===========  ===========
+Cell                           Bank         Top
+=============================  ===========  ===========
+``INVx1_ASAP7_75t_R``          3,964        3,370
+``INVx1_ASAP7_75t_L``          150          1,061
+``INVx1_ASAP7_75t_SL``         117          318
+``SDFHx1_ASAP7_75t_SL``        10           141
+``SDFHx2_ASAP7_75t_SL``        4            25
+``SDFHx3_ASAP7_75t_SL``        1            0
+``SDFHx4_ASAP7_75t_SL``        5            8
+``DFFASRHQNx1_ASAP7_75t_SL``   0            1
+Total                          4,251        4,924
+=============================  ===========  ===========
+
+The same builds read with ``macros`` from their placed DEF to their final
+DEF pass (the bank's 11 macros, outline and 1,253 pins, the top's 12 macros,
+outline and 2,135 pins). ``changed`` over the same two DEFs fails at 67.14%
+of the bank's 28,251 instances and 107.04% of the top's 56,878, as it
+should across the clock tree, repair and routing. Each run takes under
+10 seconds.
+
+Seen to fail
+~~~~~~~~~~~~
+
+The cases write their own small inputs. The ECO cases use
+``tests/cases/eco_fixture.py``, which writes a LEF with ten cells and an
+SRAM, a start DEF with 100 counted instances (20 of them banned), and an
+ECO result with the changes asked for. The kit cases read the kit's rules
+and layer RC and the Liberty fixture ``tests/cases/kit_cells.lib``. Run them
+with::
+
+    make kit-check-tests
+
+==============================  ============================================================  ==========================================
+Case                            Faulty input                                                  Failure seen
+==============================  ============================================================  ==========================================
+``check_kit_rules_truncated``   the rules cut inside the first M4 table, a row with three     8 rows missing; the row named; no term
+                                columns, every M5 capacitance set to zero, and the layer      of Metal 5 changed; no capacitance
+                                RC without M6                                                 changed for M6
+``check_kit_liberty_broken``    the Liberty without its last brace, without the LVT           the open group named; no LVT twin; the
+                                flip-flop, with the LVT flip-flop's data pin renamed, and     pins named; ``ICGx1_ASAP7_75t_L`` not
+                                ``ICGx1`` asked for in every Vt                               found
+``check_eco_banned_left``       one banned inverter left, and a DEF cut inside COMPONENTS     1 instance of 1 banned cell; cut DEF
+``check_eco_changed_share``     six buffers resized, two swapped cells also moved, three      6.00% of 100 instances each time;
+                                instances removed and three added, and a cut final DEF        cut DEF
+``check_eco_macro_moved``       the SRAM one site east, the die 1 um wider, and the SRAM's    the macro named; ``DIEAREA``; master in
+                                LEF left out                                                  no LEF
+``check_eco_pin_moved``         ``req_valid`` one track east, and a DEF without PINS          the pin's port named; no PINS section
+==============================  ============================================================  ==========================================
+
+Each case passes its good input first: the kit's own files with the fixture
+(8 banned cells), a full swap (0 banned instances), five buffers resized
+beside the 20 swaps and a refill (5.00%, at the bound), and the same result
+for ``macros``.
+
+The update does not read the multi-bit flip-flop libraries of the kit
+(``DFFHQNV2X`` and the like), whose cells use ``ff_bank`` groups and which
+the flow does not use, nor the SRAM-Vt cell libraries.
