@@ -262,12 +262,16 @@ def changed(args):
     # Compare by instance name
     added = sorted(set(after) - set(before))
     removed = sorted(set(before) - set(after))
-    resized, moved, swapped, changed_names = [], [], [], []
+    # A banned cell that takes its replacement is a swap wherever legalizing puts it, since the replacement
+    # (INVx2 for INVx1) can be a site wider than the cell it replaces.
+    resized, moved, swapped, swapped_moved, changed_names = [], [], [], [], []
     for name in sorted(set(before) & set(after)):
         old, new = before[name], after[name]
         same_place = old.place == new.place
-        if old.master != new.master and same_place and replacements.get(old.master) == new.master:
+        if old.master != new.master and replacements.get(old.master) == new.master:
             swapped.append(name)
+            if not same_place:
+                swapped_moved.append(name)
             continue
         if old.master != new.master:
             resized.append(name)
@@ -278,7 +282,7 @@ def changed(args):
     share = 100.0 * (len(added) + len(removed) + len(changed_names)) / len(before)
 
     # Report
-    print(f"changed: like-for-like swaps of banned cells: {len(swapped)}")
+    print(f"changed: like-for-like swaps of banned cells: {len(swapped)}, {len(swapped_moved)} of them moved to fit")
     for label, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
         print(f"changed: {label}: {len(names)}")
         for name in names[:args.show]:

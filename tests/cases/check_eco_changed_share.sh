@@ -43,9 +43,10 @@ grep -q "like-for-like swaps of banned cells: 20" "$work/run.log" || { echo "FAI
 python3 tests/cases/eco_fixture.py "$work" --refill --resize 6 || exit 1
 run FAIL "6.00% of 100 instances" figures
 
-# Move two swapped cells as well as resizing four buffers
-python3 tests/cases/eco_fixture.py "$work" --resize 4 --move-swapped 2 || exit 1
-run FAIL "6.00% of 100 instances.*18 like-for-like swaps" figures
+# Move two swapped cells to fit, as well as resizing five buffers: still 5 of 100
+python3 tests/cases/eco_fixture.py "$work" --resize 5 --move-swapped 2 || exit 1
+run PASS "5.00% of 100 instances.*20 like-for-like swaps" figures
+grep -q "20, 2 of them moved to fit" "$work/run.log" || { echo "FAIL: $case: moved swaps not reported"; exit 1; }
 
 # Remove three instances and add three
 python3 tests/cases/eco_fixture.py "$work" --remove 3 --add 3 || exit 1
