@@ -9,6 +9,7 @@ include flow/top.mk
 include flow/signoff.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tb/gate/gate.mk
 
 .PHONY: readme-picture pictures all bench model ci ci-bank-sources ci-top-sources ci-layout clean
