@@ -36,13 +36,14 @@ Results
 ~~~~~~~
 
 These figures come from a ``make -C model`` run of the committed models, on
-the project's machine with 2 threads.
+the project's machine with 2 threads while other jobs loaded it. An earlier
+run on a quieter machine took 14 s and 72 s for the same state counts.
 
 ==========  =========  ========  ========
 Model       States     Time      Result
 ==========  =========  ========  ========
-messages    325,014    14 s      no error
-pipeline    1,453,026  72 s      no error
+messages    325,014    21 s      no error
+pipeline    1,453,026  110 s     no error
 ==========  =========  ========  ========
 
 Message model
@@ -146,9 +147,11 @@ The stages follow :doc:`plan` "Pipeline":
   to the search, because the value read always equals the entry's refreshed
   partner tag, and fault 10 leaves the forwarded tag out.
 * At C a lookup compares the tags read at T with the valid bits and matches
-  every entry. It hits (data read, pseudo-LRU touch), merges onto a live entry
-  that is neither marked nor installed (a target row is written), or allocates
-  (first invalid way else the pseudo-LRU way, partner tag, miss). An allocation
+  every entry as registered at the start of the cycle, so an entry that D
+  frees in the same cycle still matches, as in the bank. It hits (data read,
+  pseudo-LRU touch), merges onto a live entry that is neither marked nor
+  installed (a target row is written), or allocates (first invalid way else
+  the pseudo-LRU way, partner tag, miss). An allocation
   in C takes the tag word of an install in T. An invalidation clears the valid
   bit, marks every matching entry and is acknowledged. An install writes its
   data, and an answer reads its target.
@@ -242,56 +245,95 @@ No counterexample against the plan's pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline model finds no error at the sizes above, with the decisions listed
-below. Every planted fault but one is caught, so the checks do fail when a rule
-of the plan is broken.
+below. Every planted fault is caught, so the checks do fail when a rule of the
+plan is broken.
 
-A merge onto an installed entry is not reached
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The match in C sees an entry that D frees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Planted fault 4 of the pipeline model (a lookup merges onto an installed
-entry) is not caught, and ``make -C model faults`` fails on it. Such a merge
-needs an installed entry still answering, a second entry whose install evicts
-its line, and a third request outstanding. The credit rule reserves an entry
-for every outstanding request, so this needs three entries. Trial runs of an
-earlier revision with three entries and two fill line registers had more than
-14 million states after 600 s and no verdict, with and without the fault. The
-bench test "Merge after install" below covers the rule instead.
+Planted fault 4 (a lookup merges onto an installed entry) was not caught by
+earlier revisions of the pipeline model, which matched a lookup in C against
+the entries after D had freed one in the same cycle. The bank's match reads
+the live bits as registered, so it still sees an entry whose last answer is
+in D. With the match taken from the registered entries, the model catches
+fault 4 at its sizes above. The counterexample, with lines A and B that both
+take way 0 as victim:
+
+#. Entry 1 (line A, one target) and entry 0 (line B, two targets) are
+   pending. A is installed, and B is installed in the next cycle, which evicts
+   A.
+#. Entry 0 answers its two targets, which takes both response credits, while
+   entry 1 waits. Entry 0 is freed, and a request credit is granted.
+#. Entry 1 issues its only answer, and the request for A reaches the input
+   register in the next cycle and issues as a lookup.
+#. The lookup misses the tags in C while entry 1's answer is in D. Entry 1 is
+   still live, installed and answered, so the faulty rule merges onto it, and
+   the check that no merge joins an entry whose answers have begun fails.
+
+The earlier explanation, that such a merge needs three entries, was wrong.
+The lookup can issue only in a cycle in which the evicted entry issues no
+answer. Without the registered match the entry must also outlive the lookup's
+cycle in C, so it must be blocked after a row answer with a row left. Its two
+rows and the lookup's reservation take three target rows. These trial runs were made with the earlier match, with 2
+threads on a machine that other jobs were loading:
+
+========================================================  =====  ====================================
+Trial                                                     Fault  Result
+========================================================  =====  ====================================
+Three entries                                             none   no verdict in 300 s, over 5.6
+                                                                 million states
+Three entries, one request buffer slot                    4      no verdict in 300 s
+Three entries, one request buffer slot, one target row    4      no verdict in 300 s
+Three target rows                                         4      caught in 31 s at 887,859 states
+Three target rows                                         none   no error, 2,639,602 states in 192 s
+Three target rows, one request buffer slot                none   no error, 2,635,666 states in 186 s
+Three target rows                                         9      stopped after 468 s without a
+                                                                 verdict, in the liveness check
+                                                                 with 1,245,391 states open
+========================================================  =====  ====================================
+
+No size was cut for fault 4, so the pipeline model leaves out no more than
+before. With the registered match, planted fault 8 (a merge onto a marked
+entry) also first fails on the merge onto an entry whose answers have begun,
+a marked entry's last answer being in D, before a stale response is returned.
 
 Planted faults
 --------------
 
 These figures come from a ``make -C model faults`` run of the committed
-models. The state count of a failing run varies slightly between runs,
-because the two threads share the search.
+models, in the same conditions as the results above. The state count of a
+failing run varies slightly between runs, because the two threads share the
+search. Fault 9 took 291 s here against 172 s on a quieter machine, close to
+the limit of 300 s, because its liveness check makes many passes over the
+states that cannot finish.
 
 =========  =====  ===================================================  ===================================================  =========  =====
-messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       3,813      0 s
+messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       3,517      0 s
                   link                                                 fill in flight
-messages   2      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                37         0 s
-messages   3      a lookup merges onto a marked fill                   a response returns a version removed before the      31,566     1 s
+messages   2      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                36         0 s
+messages   3      a lookup merges onto a marked fill                   a response returns a version removed before the      39,357     2 s
                                                                        request
-messages   4      a marked fill is installed                           the same                                             21,934     1 s
-messages   5      a marked fill answers none of its merged reads       deadlock                                             293,581    7 s
-messages   6      the endpoint takes invalidations in any order        acknowledges out of order                            401        0 s
-messages   7      the home keeps waiting for invalidations that a      acknowledges out of order                            1,169      0 s
+messages   4      a marked fill is installed                           the same                                             33,317     1 s
+messages   5      a marked fill answers none of its merged reads       deadlock                                             318,128    11 s
+messages   6      the endpoint takes invalidations in any order        acknowledges out of order                            416        1 s
+messages   7      the home keeps waiting for invalidations that a      acknowledges out of order                            1,364      0 s
                   core reset discarded
-messages   8      the home serves a miss request while its             a response older than one the client already had     589,376    15 s
+messages   8      the home serves a miss request while its             a response older than one the client already had     434,673    13 s
                   invalidation of the line waits
-pipeline   1      an invalidation in C does not cancel the install     a way holds a line removed by an acknowledged        1,855      0 s
+pipeline   1      an invalidation in C does not cancel the install     a way holds a line removed by an acknowledged        1,835      0 s
                   in T                                                 invalidation
-pipeline   2      an install does not refresh the partner tags         the tag word does not match the lines of its ways    111,416    2 s
-pipeline   3      an allocation in C does not take the tag word of     the same                                             285,850    7 s
+pipeline   2      an install does not refresh the partner tags         the tag word does not match the lines of its ways    108,927    4 s
+pipeline   3      an allocation in C does not take the tag word of     the same                                             194,360    6 s
                   the install in T
-pipeline   4      a lookup merges onto an installed entry              not caught                                           1,453,026  68 s
+pipeline   4      a lookup merges onto an installed entry              no merge joins an entry whose answers have begun     116,631    4 s
 pipeline   5      request credits are granted while free entries and   the reservations overbook                            31         0 s
                   rows equal the credits outstanding
-pipeline   6      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                31         0 s
-pipeline   7      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       21,943     1 s
+pipeline   6      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                52         0 s
+pipeline   7      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       10,500     1 s
                   link                                                 fill in flight
-pipeline   8      a lookup merges onto a marked entry                  a response returns a line removed before the         20,598     1 s
-                                                                       request
-pipeline   9      a marked entry answers none of its targets           the liveness property                                1,501,406  172 s
-pipeline   10     an install reads its partner tag a cycle ahead       the same as fault 2                                  110,408    3 s
+pipeline   8      a lookup merges onto a marked entry                  the same as fault 4                                  4,319      0 s
+pipeline   9      a marked entry answers none of its targets           the liveness property                                1,501,406  291 s
+pipeline   10     an install reads its partner tag a cycle ahead       the same as fault 2                                  114,915    4 s
                   without the tag of the install then in T
 =========  =====  ===================================================  ===================================================  =========  =====
 
@@ -374,7 +416,7 @@ Read order (message fault 8, finding above)
   that it holds M1's fill until I2 is acknowledged. Client 0's second read of A
   must return v2 or later.
 
-Merge after install (pipeline fault 4, not caught by the model)
+Merge after install (pipeline fault 4)
   In one set, read A and B with both ways of their word invalid, so that both
   take way 0 as victim. Deliver A's fill, and withhold client response credits
   so that A's targets are answered slowly. Deliver B's fill, which evicts A.
@@ -435,8 +477,9 @@ ring, the timing of the credit grants after a reset, and more than one bank, so
 the order of acknowledges between banks is not checked.
 
 The pipeline model has one set of two ways in one tag word, where the design
-has four ways in two words, and two entries, so a merge onto an installed entry
-is never reached. It leaves out the flush, the ring reset, the spine registers,
+has four ways in two words, and two entries. An allocation takes only an entry
+that was free at the start of the cycle, where the bank also takes the entry
+that D frees in the same cycle. It leaves out the flush, the ring reset, the spine registers,
 the other banks' turns at the landing buffer's scheduler, the crossbar's back
 pressure beyond a one-cycle credit return, and the client and tag of each
 request. The link takes each miss request at once and the scheduler sends

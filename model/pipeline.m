@@ -203,12 +203,15 @@ begin
   return true;
 end;
 
-function Mergeable(e: Entry; l: Line): boolean;
+-- Take the entry as registered at the start of the cycle, as the bank's
+-- match in C does, so that an entry that D frees in the same cycle still
+-- matches
+function Mergeable(entry: PendingFill; l: Line): boolean;
 begin
-  if !s.entry[e].live then return false; end;
-  return s.entry[e].line = l
-       & (!s.entry[e].marked | FAULT = 8)
-       & (!s.entry[e].installed | FAULT = 4);
+  if !entry.live then return false; end;
+  return entry.line = l
+       & (!entry.marked | FAULT = 8)
+       & (!entry.installed | FAULT = 4);
 end;
 
 function Busy(): boolean;
@@ -595,7 +598,7 @@ begin
     else
       s.rsp_credits := s.rsp_credits + 1;
       for x: Entry do
-        if !found & Mergeable(x, l) then
+        if !found & Mergeable(p.entry[x], l) then
           e := x;
           found := true;
         end;
