@@ -54,10 +54,11 @@ if {[regsub -all $pattern $text "\\1[join $rects \n]\n" text] != 1} {
 # Replace the M4 and M5 obstructions along the port edges by the bank's own shapes there
 # The whole-layer obstruction ran 0.023 um past the edges and buried the M5 pins, so the router found no access
 # point on any of them. Inside the edge bands each wire, via and supply shape is blocked as it is, since the
-# router keeps its spacing to an obstruction. A shape of a pin's own net over the pin is blocked only above the
-# pin, which leaves the pin open to the router. Left open above the pin, such a shape let the top's wire to
-# rsp_data[416] cross the bank's own wire of rsp_data[470] in the merged GDS.
+# router keeps its spacing to an obstruction. A shape of a pin's own net over the pin becomes part of the pin.
+# Left open above the pin, such a shape let the top's wire to rsp_data[416] cross the bank's own wire of
+# rsp_data[470] in the merged GDS, and blocked there it put an end-of-line keep-out over every pin's end.
 set band [expr {round(1.0 * $dbu)}]
+array set pin_extensions {}
 foreach name {M4 M5} {
     set layer [$tech findLayer $name]
     set grow 0
@@ -73,18 +74,23 @@ foreach name {M4 M5} {
     foreach term [$block getBTerms] {
         foreach pin [$term getBPins] {
             foreach box [$pin getBoxes] {
-                if {[$box getTechLayer] eq $layer} { lappend pins [list [$box xMin] [$box xMax] [$box yMax] [$term getNet]] }
+                if {[$box getTechLayer] eq $layer} {
+                    lappend pins [list [$box xMin] [$box xMax] [$box yMax] [$term getNet] [$term getName]]
+                }
             }
         }
     }
     proc keep_beside_pin {net box} {
-        upvar pins pins
+        upvar pins pins name name
         lassign $box x0 y0 x1 y1
         foreach pin $pins {
-            lassign $pin left right top owner
-            if {$owner eq $net && $x0 >= $left - 24 && $x1 <= $right + 24} { set y0 [expr {max($y0, $top)}] }
+            lassign $pin left right top owner term
+            if {$owner eq $net && $x0 >= $left - 24 && $x1 <= $right + 24} {
+                if {$y1 > $top} { lappend ::pin_extensions($term) [list $name $x0 [expr {max($y0, $top)}] $x1 $y1] }
+                return
+            }
         }
-        if {$y0 < $y1} { uplevel 1 [list keep [list $x0 $y0 $x1 $y1]] }
+        uplevel 1 [list keep $box]
     }
     set shape [odb::dbShape]
     foreach net [$block getNets] {
@@ -132,6 +138,22 @@ foreach name {M4 M5} {
     }
     puts "Bank abstract: [llength $boxes] $name obstruction boxes, the port edges opened to the bank's own shapes"
 }
+
+# Add the own-net shapes over each pin to its port
+set extended 0
+foreach term [lsort [array names pin_extensions]] {
+    set lines {}
+    foreach part $pin_extensions($term) {
+        lassign $part layer x0 y0 x1 y1
+        lappend lines "      LAYER $layer ;" [format "        RECT  %s %s %s %s ;" [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+    }
+    set close "\n    END\n  END [string map {[ \\[ ] \\]} $term]\n"
+    if {[regsub $close $text "\n[string map {\\ \\\\ & \\&} [join $lines \n]]&" text] != 1} {
+        utl::error FLW 955 "the abstract has no single port of pin $term to extend"
+    }
+    incr extended [llength $pin_extensions($term)]
+}
+puts "Bank abstract: $extended own-net shapes over [array size pin_extensions] pins added to their ports"
 
 # Cut each supply pad pin into pieces one bank strap pitch long
 # The top's drop analysis loads a pin shape at its centre, so a pad pin that spans the bank drew all its current
