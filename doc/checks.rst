@@ -66,7 +66,8 @@ Key                        Judges                                               
 ``slvt_share_bank``        SLVT cells of the bank's final layout                        at most 35% of its cells            README, "Status"
 ``slvt_share_top``         SLVT cells of the top's own final layout                     at most 35%                         README, "Status"
 ``slvt_share_design``      SLVT cells of the top and its four banks                     at most 35%                         README, "Status"
-``bank_utilization``       cells and SRAMs of the synthesized bank over its core        at most 50%                         plan, "Bank floorplan"
+``bank_utilization``       cells and SRAMs of the synthesized bank over its core        50%, between this outline and one   plan, "Bank floorplan"
+                                                                                        2.16 um grid step lower
 ``bank_aspect``            the bank's outline, with rows over the whole die             2.000 to 1 within 0.01              plan, "Bank floorplan"
 ``channel_width``          gap between the west and east bank of each row               at most 12 um                       plan, "Top floorplan"
 ``pin_sides_bank``         every bank signal pin on the bottom edge, on M5              every pin                           plan, "Bank floorplan"

@@ -243,6 +243,36 @@ Registers midway along the spine cut the east pair's responses and the west
 pair's fill bus and notices. They add one cycle of hit latency for the east
 pair.
 
+Cell count
+----------
+
+The specification estimates about 120,000 placed cells. The first estimate of
+the top's own logic (16,000 cells) left out the line pools of the response
+crossbar, which hold six 512-bit lines for each bank (about 12,700 flip-flops).
+The first synthesis of the top (run 001) counted 47,010 cells of its own logic,
+21,121 of them flip-flops, so the corrected plan is 4 x 26,000 + 47,000 =
+151,000 logic cells, without buffers, clock cells, fill, taps and decaps. The
+top's synthesized logic stays under its bar of 48,000 (1.5 x 32,000).
+
+The placed design of run 023 counts as follows (``scripts/design_cells.py`` on
+both final DEFs). Logic holds every standard cell but buffers (``BUF*``, the
+``HB*`` delay cells) and clock cells (clock gates and the tree's buffers).
+Fill, tap and decap cells are not counted.
+
+=====================  ========  =========  ========  =========
+Cells                  One bank  Four banks  Top       Design
+=====================  ========  =========  ========  =========
+Logic                  25,726    102,904    44,670    147,574
+Buffers                6,966     27,864     46,700    74,564
+Clock cells            522       2,088      1,319     3,407
+Placed standard cells  33,214    132,856    92,689    225,545
+=====================  ========  =========  ========  =========
+
+The logic is within 3% of the corrected plan. Of the top's buffers, 17,926
+repair slew on long wires, 17,898 pad hold (9,683 of them after the clock tree,
+most on the shift paths between neighbouring scan flops), 8,014 come from setup
+repair, 1,652 buffer the ports and 1,024 tap the fill bus.
+
 Memories
 --------
 
@@ -296,7 +326,7 @@ SRAM area (8 x 16.72 x 84 + 3 x 16.72 x 21.6)  12,319.3 um2
 Core area at 50% utilization                   32,896.4 um2
 Height, sqrt(32,896.4 / 2), rounded up         129.6 um
 Width                                          259.2 um
-Utilization at synthesis                       49.0%
+Utilization at synthesis, run 002              49.0%
 =============================================  ==============
 
 The height is rounded up to a multiple of 2.16 um, which is a whole number of
@@ -306,8 +336,10 @@ than the first estimate of 268 um by 134 um, so the top's die becomes 528.4 um
 by 359.2 um by the formula of `Top floorplan`_.
 
 ``PENDING_FILLS`` was then set to 24 (run 008), which takes 300 um2 of cells
-off the bank. The outline is kept, so the cells and SRAMs fill 48.1% of the
-core at synthesis. The outline at 50% would be 254.88 um by 127.44 um, which
+off the bank. The outline is kept. The frozen RTL (run 022) synthesizes to
+16,427 um2 of cells and SRAMs, 48.9% of the core, and the outline one grid step
+lower would hold 50.6%, so this outline is the smallest on the grid that keeps
+the bank at or below 50%. The outline at 50% would be 254.88 um by 127.44 um, which
 takes 4.3 um of width from the channels, and the trial route of run 004
 already read 103% in the tag channel.
 

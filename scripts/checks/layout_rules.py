@@ -181,8 +181,23 @@ def check_utilization(args):
         if not re.match(r"(FILLER|DECAP)", master):
             placed += sizes[master][0] * sizes[master][1]
     share = 100.0 * synthesized / core
-    return share <= args.max, (f"{share:.1f}% at synthesis ({synthesized:.1f} um2 of cells and SRAMs over {core:.1f} um2), "
-                               f"{100.0 * placed / core:.1f}% in the final layout with taps, tree and repair, limit {args.max:g}% at synthesis")
+    if args.target is None:
+        raise Failure("no --target for the utilization")
+
+    # Hold the target from both sides
+    # The outline moves on a grid of whole rows and tracks, so the target is met when this outline is the smallest
+    # one of the same ratio on that grid whose share is at most the target: one grid step lower would exceed it.
+    if args.grid_height is None:
+        share_ok = share <= args.target
+        bounds = f"target at most {args.target:g}%"
+    else:
+        lower = height - args.grid_height
+        smaller = 100.0 * synthesized / (lower * lower * width / height)
+        share_ok = share <= args.target < smaller
+        bounds = (f"target {args.target:g}% between this outline and one {args.grid_height:g} um grid step lower "
+                  f"({lower * width / height:.2f} x {lower:.2f} um, {smaller:.1f}%)")
+    return share_ok, (f"{share:.1f}% at synthesis ({synthesized:.1f} um2 of cells and SRAMs over {core:.1f} um2), {bounds}, "
+                      f"{100.0 * placed / core:.1f}% in the final layout with taps, tree and repair")
 
 
 def check_aspect(args):
@@ -326,7 +341,9 @@ def main():
     parser.add_argument("--level", choices=("bank", "top", "design"), default="bank", help="what slvt counts")
     parser.add_argument("--block", default="rlc_bank", help="master of the hardened block (slvt, channel)")
     parser.add_argument("--synth", help="synthesized netlist (utilization)")
-    parser.add_argument("--max", type=float, help="upper bound: percent (slvt, utilization) or um (channel)")
+    parser.add_argument("--max", type=float, help="upper bound: percent (slvt) or um (channel)")
+    parser.add_argument("--target", type=float, help="percent that the outline is sized to (utilization)")
+    parser.add_argument("--grid-height", type=float, help="step of the outline's height on its grid, um (utilization)")
     parser.add_argument("--ratio", type=float, default=2.0, help="width over height (aspect)")
     parser.add_argument("--tolerance", type=float, default=0.01, help="allowed deviation of the ratio (aspect)")
     parser.add_argument("--side", action="append", default=[], help="PATTERN=SIDE for pins, first match wins (pins)")
