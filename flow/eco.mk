@@ -4,6 +4,9 @@ ECO_KIT_DIR = build/kit_update
 ECO_KIT_FILES = $(addprefix $(ECO_KIT_DIR)/,rcx_patterns.rules set_rc.tcl banned_cells.txt replacements.txt)
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
+# The top repairs hold misses only. At 5 ps its hold repair padded every narrow scan input with 6,232 buffers
+# and 1,909 resized cells for a single 6.7 ps miss, which took functional setup at SS from +1.4 to -67 ps.
+TOP_ECO_HOLD_MARGIN ?= -0.001
 # Shift mode repairs misses only. At the functional margin its hold repair took 593 buffers and 267 resized
 # cells on the spine inputs' paths, which cost 54 ps of functional setup at SS. At a margin of 0 the repair
 # still pads the endpoints that it finds narrow (208 buffers, 36 ps), which a margin just under 0 leaves out.
@@ -110,7 +113,7 @@ $(TOP_ECO_VIEWS)/rlc_bank.lef: $(TOP_ECO_STAMPS)/views.hash
 	@for corner in slow typical fast; do cp $(BANK_ECO_REPORTS)/6_final_clock_$$corner.rpt $(TOP_ECO_VIEWS)/rlc_bank_clock_$$corner.rpt; done
 
 $(TOP_ECO_STAMPS)/func.hash: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_VIEWS)/rlc_bank.lef $(ECO_KIT_FILES) FORCE
-	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" scripts/stamp.sh $@ \
+	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)" scripts/stamp.sh $@ \
 	    $(TOP_RESULTS)/6_final.odb $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) $(ECO_KIT_FILES) $(ECO_SCRIPTS) $(TOP_SDC)
 $(TOP_ECO_STAMPS)/shift.hash: $(TOP_ECO_BUILD)/eco_1_func.odb FORCE
 	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SHIFT_HOLD_MARGIN)" scripts/stamp.sh $@ $< $(ECO_SCRIPTS) $(TOP_ECO_SHIFT_SDC)
@@ -122,7 +125,7 @@ $(TOP_ECO_STAMPS)/final.hash: $(TOP_ECO_BUILD)/eco_2_shift.odb $(BANK_ECO_RESULT
 $(TOP_ECO_BUILD)/eco_1_func.odb: $(TOP_ECO_STAMPS)/func.hash
 	@echo "ECO round 1: rlc_top, banned cells and functional mode"
 	@mkdir -p $(@D)
-	@$(call eco_round,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_SDC),1,setup hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(ECO_HOLD_MARGIN))
+	@$(call eco_round,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_SDC),1,setup hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(TOP_ECO_HOLD_MARGIN))
 
 # Round 2: hold in shift mode
 $(TOP_ECO_BUILD)/eco_2_shift.odb: $(TOP_ECO_STAMPS)/shift.hash

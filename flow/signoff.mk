@@ -26,7 +26,11 @@ LAYOUT_KEYS = slvt_share_bank slvt_share_top slvt_share_design bank_utilization 
     pin_sides_bank pin_sides_top reserved_tracks_bank reserved_tracks_top routing_layers_bank routing_layers_top \
     bank_clock_boundary
 GATE_KEYS = gate_scan_shift gate_four_state
-SIGNOFF_KEYS = $(FLAT_KEYS) $(LAYOUT_KEYS) $(GATE_KEYS)
+ECO_FLAT_KEYS = eco_flat_timing_ss_func eco_flat_timing_ff_func eco_flat_timing_ss_shift eco_flat_timing_ff_shift
+ECO_KEYS = eco_banned_bank eco_banned_top eco_changed_bank eco_changed_top eco_macros_bank eco_macros_top $(ECO_FLAT_KEYS)
+SIGNOFF_KEYS = $(FLAT_KEYS) $(LAYOUT_KEYS) $(GATE_KEYS) $(ECO_KEYS)
+BANK_ECO_SIGNOFF = build/signoff/rlc_bank_eco
+TOP_ECO_SIGNOFF = build/signoff/rlc_top_eco
 FLAT_BANK_KEYS = flat_bank_ss_func flat_bank_ff_func flat_bank_ss_shift flat_bank_ff_shift
 
 # Seen-to-fail cases
@@ -37,18 +41,22 @@ SIGNOFF_CHECK_CASES = check_runner_summary check_flat_timing_slack check_flat_ti
 
 .PHONY: signoff signoff-checks signoff-check-tests $(addprefix check-,$(SIGNOFF_KEYS) $(FLAT_BANK_KEYS)) bank-clock-boundary
 
-# Build both levels, sign them off and run the own checks
-# The top is made by a second call, so that it reads the routed bank's views and clock reports. Every check runs
-# before the summary, which fails on any miss that signoff/pending does not list.
+# Build both levels and their ECO, sign all four off and run the own checks
+# The top is made by a second call, so that it reads the routed bank's views and clock reports, and the ECO by a
+# third. Every check runs before the summary, which fails on any miss that signoff/pending does not list.
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bank-final bank-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco
 	-signoff run signoff/rlc_bank.toml -j $(SIGNOFF_THREADS)
 	-signoff run signoff/rlc_top.toml -j $(SIGNOFF_THREADS)
+	-signoff run signoff/rlc_bank_eco.toml -j $(SIGNOFF_THREADS)
+	-signoff run signoff/rlc_top_eco.toml -j $(SIGNOFF_THREADS)
 	rm -rf $(CHECK_VERDICTS)
 	-$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-checks
 	python3 scripts/checks/summary.py --verdicts $(CHECK_VERDICTS) --keys $(SIGNOFF_KEYS) --pending signoff/pending \
-	    --report rlc_bank=$(BANK_SIGNOFF)/report.json --report rlc_top=$(TOP_SIGNOFF)/report.json
+	    --report rlc_bank=$(BANK_SIGNOFF)/report.json --report rlc_top=$(TOP_SIGNOFF)/report.json \
+	    --report rlc_bank_eco=$(BANK_ECO_SIGNOFF)/report.json --report rlc_top_eco=$(TOP_ECO_SIGNOFF)/report.json
 
 signoff-checks: $(addprefix check-,$(SIGNOFF_KEYS))
 
@@ -78,6 +86,39 @@ $(addprefix check-,$(FLAT_KEYS)): check-flat_timing_%:
 	    FLAT_BLOCK_SPEF=$(FLAT_BANK_SPEF_DIR)/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
 	    timeout $(FLAT_SECONDS) $(CHECK_PNR) scripts/checks/flat_timing.tcl
 
+# Flat timing of the ECO, on both post-ECO netlists and the parasitics of their ECO sign-off runs
+$(addprefix check-,$(ECO_FLAT_KEYS)): check-eco_flat_timing_%:
+	@mkdir -p $(CHECK_VERDICTS)
+	@$(RUN_CHECK) eco_flat_timing_$* env $(call flat_env,eco_flat_timing_$*,$(call flat_corner,$(word 1,$(subst _, ,$*)))) \
+	    FLAT_TOP=rlc_top FLAT_NETLISTS="$(BANK_ECO_SIGNOFF)/layout/final.v $(TOP_ECO_SIGNOFF)/layout/final.v" \
+	    FLAT_SDC=$(call flat_sdc,rlc_top,$(word 2,$(subst _, ,$*))) \
+	    FLAT_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    FLAT_BLOCKS="u_bank_0 u_bank_1 u_bank_2 u_bank_3" \
+	    FLAT_BLOCK_SPEF=$(BANK_ECO_SIGNOFF)/parasitics/$(call flat_corner,$(word 1,$(subst _, ,$*))).spef \
+	    timeout $(FLAT_SECONDS) $(CHECK_PNR) scripts/checks/flat_timing.tcl
+
+# ECO figures of each level: banned instances left, instances changed besides the swaps, macros, outline and pins
+ECO_BANNED = $(KIT_BUILD)/banned_cells.txt
+ECO_REPLACEMENTS = $(KIT_BUILD)/replacements.txt
+check-eco_banned_bank:
+	@$(RUN_CHECK) eco_banned_bank python3 scripts/checks/eco_figures.py banned --def $(BANK_ECO_RESULTS)/6_final.def \
+	    --banned $(ECO_BANNED)
+check-eco_banned_top:
+	@$(RUN_CHECK) eco_banned_top python3 scripts/checks/eco_figures.py banned --def $(TOP_ECO_RESULTS)/6_final.def \
+	    --banned $(ECO_BANNED)
+check-eco_changed_bank:
+	@$(RUN_CHECK) eco_changed_bank python3 scripts/checks/eco_figures.py changed --start $(BANK_RESULTS)/6_final.def \
+	    --final $(BANK_ECO_RESULTS)/6_final.def --replacements $(ECO_REPLACEMENTS) $(addprefix --lef ,$(BANK_LEFS)) --max 5
+check-eco_changed_top:
+	@$(RUN_CHECK) eco_changed_top python3 scripts/checks/eco_figures.py changed --start $(TOP_RESULTS)/6_final.def \
+	    --final $(TOP_ECO_RESULTS)/6_final.def --replacements $(ECO_REPLACEMENTS) $(addprefix --lef ,$(TOP_LEFS)) --max 5
+check-eco_macros_bank:
+	@$(RUN_CHECK) eco_macros_bank python3 scripts/checks/eco_figures.py macros --start $(BANK_RESULTS)/6_final.def \
+	    --final $(BANK_ECO_RESULTS)/6_final.def $(addprefix --lef ,$(BANK_LEFS))
+check-eco_macros_top:
+	@$(RUN_CHECK) eco_macros_top python3 scripts/checks/eco_figures.py macros --start $(TOP_RESULTS)/6_final.def \
+	    --final $(TOP_ECO_RESULTS)/6_final.def $(addprefix --lef ,$(TOP_LEFS))
+
 # Time the bank alone, for the seen-to-fail cases
 $(addprefix check-,$(FLAT_BANK_KEYS)): check-flat_bank_%:
 	@mkdir -p $(CHECK_VERDICTS)
@@ -94,7 +135,8 @@ check-slvt_share_bank check-slvt_share_top check-slvt_share_design: check-slvt_s
 # Bank outline
 check-bank_utilization:
 	@$(RUN_CHECK) bank_utilization python3 scripts/checks/layout_rules.py utilization --key bank_utilization \
-	    --def $(CHECK_BANK_DEF) --synth $(CHECK_BANK_SYNTH) $(addprefix --lef ,$(BANK_LEFS)) --max 50
+	    --def $(CHECK_BANK_DEF) --synth $(CHECK_BANK_SYNTH) $(addprefix --lef ,$(BANK_LEFS)) \
+	    --target 50 --grid-height 2.16
 
 check-bank_aspect:
 	@$(RUN_CHECK) bank_aspect python3 scripts/checks/layout_rules.py aspect --key bank_aspect --def $(CHECK_BANK_DEF) --ratio 2
