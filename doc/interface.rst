@@ -225,6 +225,87 @@ A flush and a lookup                           A lookup that reaches its tag sta
                                                misses. Earlier ones may hit.
 =============================================  ===================================================
 
+Progress
+~~~~~~~~
+
+The endpoint keeps two time bounds, counted in ``core_clk`` cycles from the
+cycle in which the transfer is registered at its port.
+
+=============================================  ======  ==========================
+Bound                                          Cycles  Holds
+=============================================  ======  ==========================
+From an invalidation to its acknowledge        320     under any traffic
+From a request to the return of its credit     2,000   while the partners keep up
+=============================================  ======  ==========================
+
+A client's request credits come back in the order of its requests, because each
+is returned as its request leaves the client's input FIFO. The credit of the
+n-th request after a core reset is therefore the (``CLIENT_CREDITS`` + n)-th
+credit pulse after it.
+
+The partners keep up while each client keeps ``CLIENT_CREDITS`` response
+credits granted, the link keeps at least 4 miss credits granted, each partner
+returns every credit within 8 cycles of the transfer that spent it, and every
+fill arrives within 200 cycles of its miss request. No bound on request
+credits can hold without this. A link that holds its fills leaves every entry
+of a bank pending, and the bank then grants no request credit. The bound on
+acknowledges needs no such condition, because an invalidation waits only for
+installs and answers, and these stop when the partners stop.
+
+Both values are upper bounds derived from the structure in :doc:`plan`
+("Bank partition", "Top"), with ``PENDING_FILLS`` entries and 128 target rows
+a bank. An invalidation waits for the following:
+
+======  ===========================================================
+Cycles  Wait
+======  ===========================================================
+12      Registers on its way (port, router slot and send register,
+        bank input register and buffer, T, C, bank output register,
+        merge slot, port), with two spine registers to spare
+7       The other invalidations of its bank, one issue each
+176     Installs and answers that the bank holds (24 + 24 + 128)
+28      Lookups while its bank's buffer is empty and the invalidation
+        is still in the router, at most 4 cycles of the credit's way
+        back for each invalidation ahead
+56      One install and one answer for each of those lookups
+32      The acknowledge merge, which sends one a cycle with the banks
+        in turn, four for each acknowledge of its bank ahead of it and
+        for its own
+311     Sum, rounded up to 320
+======  ===========================================================
+
+Only the work already in the bank counts, because issue takes installs and
+answers before invalidations and lookups after them. No lookup issues while an
+invalidation waits in the bank's buffer, so no new entry or target appears.
+
+A request leaves its client's input FIFO after at most 16 places of its bank
+request queue have been taken. These are the places of its own request and the
+seven ahead of it, each of which can follow one request of the other client,
+since the clients take the last place in turn. Each place frees when the
+queue sends on a bank request credit. The bank grants these while its request
+buffer, free entries and free target rows exceed the credits outstanding, so
+the wait is the time that the bank takes to free the entries and rows that it
+holds, and then to look up the requests granted since:
+
+======  ===========================================================
+Cycles  Step
+======  ===========================================================
+240     Miss requests of its 24 entries. The miss arbiter takes banks
+        in turn, and the link port carries at least 4 in any 10
+        cycles, so at least one of the bank's in 10.
+200     Fills
+96      Notices, the read scheduler taking banks in turn (24 x 4)
+24      Installs
+760     Answers (24 + 128). Each client takes at least 8 lines in 10
+        cycles, the oldest first, so at least one of the bank's in 5.
+360     Lookups of the 8 buffered and 16 sent requests, with their 48
+        installs and answers, in at least 2 of every 10 cycles. The
+        link's 8 invalidation credits each come back only with an
+        acknowledge, at least 10 registers after its issue.
+16      Registers from the port to the bank queue and back
+1,696   Sum, rounded up to 2,000
+======  ===========================================================
+
 Register ring
 -------------
 

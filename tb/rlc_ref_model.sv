@@ -46,6 +46,11 @@ module rlc_ref_model #(
   localparam int          RING_LOST_LIMIT   = 60;
   localparam int          INSTALL_MARGIN    = 100;
   localparam real         RING_PERIOD_NS    = 10.0;
+  localparam int          ACK_LIMIT         = 320;
+  localparam int          REQ_CREDIT_LIMIT  = 2000;
+  localparam int          KEEP_UP_RETURN    = 8;
+  localparam int          KEEP_UP_MISS      = 4;
+  localparam int          KEEP_UP_FILL      = 200;
   localparam longint      NEVER             = 64'sh3fff_ffff_ffff_ffff;
 
   // Traffic records
@@ -89,6 +94,7 @@ module rlc_ref_model #(
     logic [1:0]  bank;
     longint      arrived;
     longint      sent_order;
+    bit          late;
   } inv_t;
 
   typedef struct {
@@ -173,6 +179,7 @@ module rlc_ref_model #(
   bit          random_reserved = 0;
   bit          ring_traffic = 0;
   bit          link_drops_old = 1;
+  int          stream_bank = -1;
   logic [38:0] line_pool [$];
 
   bit          trace = 0;
@@ -247,6 +254,13 @@ module rlc_ref_model #(
   longint         fresh_count = 0;
   longint         home_order = 0;
   int unsigned    read_version [logic [39:0]];
+
+  longint         credit_waits [2][$];
+  longint         credit_late_reported [2] = '{-1, -1};
+  longint         keep_up_since = 0;
+  int             credit_wait_max [2] = '{0, 0};
+  longint         credit_waits_judged = 0;
+  int             ack_wait_max = 0;
 
   longint         responses_total [2] = '{0, 0};
   longint         hits_total = 0;
@@ -442,6 +456,7 @@ module rlc_ref_model #(
       req_credit_pulses[i] = 0;
       first_req_credit[i] = -1;
       drove_req[i] = 0;
+      credit_waits[i].delete();
       rsp_held[i] = 0;
       rsp_credit_due[i].delete();
       drove_rsp_credit[i] = 0;
@@ -560,6 +575,7 @@ module rlc_ref_model #(
     take_fill();
     take_req_credits();
     check_credit_window();
+    check_progress();
 
     // Send the next transfers
     if (random_traffic)
@@ -610,6 +626,8 @@ module rlc_ref_model #(
       inv_order[inv.bank].delete(position);
     if (inv.version > fresh_of(inv.line))
       min_fresh[inv.line] = inv.version;
+    if (int'(cycle - 1 - inv.arrived) > ack_wait_max)
+      ack_wait_max = int'(cycle - 1 - inv.arrived);
     inv_inflight[inv.line] = inv_inflight[inv.line] - 1;
     inv_last[inv.line] = cycle;
     invs.delete(id);
@@ -646,6 +664,7 @@ module rlc_ref_model #(
       rec.min_version = fresh_of(rec.line);
       rec.missed = line_has_miss(rec.line);
       outstanding[i].push_back(rec);
+      credit_waits[i].push_back(cycle);
       if (trace)
         $display("[%0d] request client %0d tag %h line %h", cycle, i, rec.tag, rec.line);
       requests_total[i]++;
@@ -895,6 +914,8 @@ module rlc_ref_model #(
         continue;
       req_credits[i]++;
       req_credit_pulses[i]++;
+      if (req_credit_pulses[i] > CLIENT_CREDITS && credit_waits[i].size() != 0)
+        note_credit_return(i, credit_waits[i].pop_front());
       if (first_req_credit[i] < 0) begin
         first_req_credit[i] = since_reset - 1;
         if (first_req_credit[i] < CREDIT_FIRST_MIN || first_req_credit[i] > CREDIT_FIRST_MAX)
@@ -925,6 +946,54 @@ module rlc_ref_model #(
     end
   endfunction
 
+  // Judge a request credit only while the partners keep up, because a link that holds its fills can stop a bank's
+  // credits for good. keep_up_since moves past every cycle in which they do not.
+  function automatic bit partners_keep_up();
+    for (int i = 0; i < 2; i++)
+      if (rsp_credit_hold[i] || rsp_credit_count[i] < CLIENT_CREDITS || rsp_credit_delay_max[i] + 1 > KEEP_UP_RETURN)
+        return 0;
+    if (miss_credit_count < KEEP_UP_MISS || miss_credit_delay_max + 1 > KEEP_UP_RETURN)
+      return 0;
+    foreach (misses[id])
+      if (!misses[id].driven && cycle - misses[id].sent >= KEEP_UP_FILL)
+        return 0;
+    return 1;
+  endfunction
+
+  // A credit pulse in cycle N is seen at edge N + 1
+  function automatic void note_credit_return(input int client, input longint accepted);
+    int waited;
+    waited = int'(cycle - 1 - accepted);
+    if (accepted >= keep_up_since) begin
+      credit_waits_judged++;
+      if (waited > credit_wait_max[client])
+        credit_wait_max[client] = waited;
+    end
+  endfunction
+
+  // Check the time bounds on acknowledges and request credits
+  function automatic void check_progress();
+    longint oldest;
+    if (!partners_keep_up())
+      keep_up_since = cycle + 1;
+    for (int i = 0; i < 2; i++) begin
+      if (credit_waits[i].size() == 0)
+        continue;
+      oldest = credit_waits[i][0];
+      if (oldest >= keep_up_since && cycle - 1 - oldest > REQ_CREDIT_LIMIT && credit_late_reported[i] != oldest) begin
+        credit_late_reported[i] = oldest;
+        fail($sformatf("client %0d request accepted in cycle %0d has no request credit back after %0d cycles, with the partners keeping up",
+                       i, oldest, REQ_CREDIT_LIMIT));
+      end
+    end
+    foreach (invs[id])
+      if (!invs[id].late && cycle - 1 - invs[id].arrived > ACK_LIMIT) begin
+        invs[id].late = 1;
+        fail($sformatf("invalidation %0d of line %h (bank %0d), arrived in cycle %0d, not acknowledged within %0d cycles",
+                       id, invs[id].line, invs[id].bank, invs[id].arrived, ACK_LIMIT));
+      end
+  endfunction
+
   // Random traffic
 
   function automatic void generate_traffic();
@@ -935,9 +1004,13 @@ module rlc_ref_model #(
       if (send_queue[i].size() >= 2 || core_random(100) >= request_percent[i])
         continue;
       item = '{line: 0, tag: 0, fixed_tag: 0, reserved: 0, not_before: 0};
-      if (line_pool.size() == 0 || core_random(100) < fresh_percent)
-        item.line = fresh_line(fresh_count++);
-      else
+      if (line_pool.size() == 0 || core_random(100) < fresh_percent) begin
+        if (stream_bank >= 0)
+          item.line = make_line(2'(stream_bank), 16 + int'(fresh_count % 112), 7000 + int'(fresh_count));
+        else
+          item.line = fresh_line(fresh_count);
+        fresh_count++;
+      end else
         item.line = line_pool[core_random(line_pool.size())];
       if (random_reserved)
         item.reserved = 9'(core_random(512));
@@ -1123,7 +1196,7 @@ module rlc_ref_model #(
       item.sent_order = home_order;
     end
     invs[int'(id)] = '{line: item.line, version: item.version, bank: bank, arrived: cycle + 1,
-                       sent_order: item.sent_order};
+                       sent_order: item.sent_order, late: 0};
     inv_order[bank].push_back(int'(id));
     inv_inflight[item.line] = (inv_inflight.exists(item.line) ? inv_inflight[item.line] : 0) + 1;
     inv_last[item.line] = cycle + 1;
@@ -1793,6 +1866,9 @@ module rlc_ref_model #(
     wait_idle("end of run", 50000);
     wait_core_credits("end of run");
     wait_ring_idle("end of run");
+    $display("[%0.1f ns] progress: longest acknowledge %0d cycles (limit %0d), longest request credit %0d/%0d cycles over %0d requests judged (limit %0d)",
+             $realtime, ack_wait_max, ACK_LIMIT, credit_wait_max[0], credit_wait_max[1], credit_waits_judged,
+             REQ_CREDIT_LIMIT);
     $display("[%0.1f ns] run done: %0d/%0d requests, %0d hits, %0d miss requests, %0d fills, %0d acknowledges, %0d ring frames passed, %0d ring answers, %0d busy frames",
              $realtime, requests_total[0], requests_total[1], hits_total, misses_total, fills_total, acks_total,
              ring_frames_passed, ring_responses, ring_busy_frames);

@@ -225,6 +225,7 @@ module rlc_tb;
       "ring_reset":  test_ring_reset();
       "workload":    test_workload();
       "mixed":       test_mixed();
+      "one_bank":    test_one_bank();
       "replacement": test_replacement();
       "reset_stale": test_reset_stale();
       "fill_stall":  test_fill_stall();
@@ -284,7 +285,7 @@ module rlc_tb;
         model.fill_delay_min = 40;
         model.fill_delay_max = 160;
       end
-      "workload", "mixed": begin
+      "workload", "mixed", "one_bank": begin
         model.miss_credit_count = 8;
         model.fill_delay_min = 64;
         model.fill_delay_max = 64;
@@ -1628,6 +1629,43 @@ module rlc_tb;
     $display("[%0.1f ns] mixed: %0d responses, %0d hits, %0d fills in 4000 cycles", $realtime, responses, hits, fills);
     $display("FIGURE mixed_hit_lines_per_kcycle %0d", hits / 4);
     $display("FIGURE mixed_fill_installs_per_kcycle %0d", fills / 4);
+    test_one_bank();
+  endtask
+
+  // Both clients and the link aimed at one bank, so that its request queue stays full and the clients meet at its
+  // last place in every cycle
+  task automatic test_one_bank();
+    logic [1:0] bank;
+    longint     requests [2];
+
+    bank = 2'd3;
+    model.line_pool.delete();
+    for (int s = 0; s < 16; s++)
+      model.line_pool.push_back(model.make_line(bank, s, 980 + s));
+    for (int k = 0; k < model.line_pool.size(); k++)
+      model.request(k % 2, model.line_pool[k]);
+    model.wait_idle("one-bank preload");
+
+    // Stream hits, a tenth of misses and invalidations of resident lines into the bank
+    model.credit_wait_max = '{0, 0};
+    model.ack_wait_max = 0;
+    requests = model.requests_total;
+    model.stream_bank = bank;
+    model.fresh_percent = 10;
+    model.inv_per_mille = 50;
+    model.request_percent = '{100, 100};
+    model.random_traffic = 1;
+    model.wait_cycles(2500);
+    model.random_traffic = 0;
+    model.wait_idle("one-bank stream");
+    model.stream_bank = -1;
+    model.inv_per_mille = 0;
+    $display("[%0.1f ns] one_bank: bank %0d took %0d and %0d requests of clients 0 and 1, longest request credit %0d and %0d cycles, longest acknowledge %0d cycles",
+             $realtime, bank, model.requests_total[0] - requests[0], model.requests_total[1] - requests[1],
+             model.credit_wait_max[0], model.credit_wait_max[1], model.ack_wait_max);
+    $display("FIGURE one_bank_request_credit_cycles %0d",
+             (model.credit_wait_max[0] > model.credit_wait_max[1]) ? model.credit_wait_max[0] : model.credit_wait_max[1]);
+    $display("FIGURE one_bank_acknowledge_cycles %0d", model.ack_wait_max);
   endtask
 
   // Core reset while the home node still holds misses
