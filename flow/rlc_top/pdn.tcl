@@ -38,4 +38,4 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Register file supply pins
 define_pdn_grid -name landing -macro -cells fakeregfile_128x64
-add_pdn_connect -grid landing -layers {M4 M7}
+add_pdn_connect -grid landing -layers {M4 M7} -cut_pitch {0.34 0.08}
