@@ -1638,7 +1638,7 @@ module rlc_tb;
     logic [1:0] bank;
     longint     requests [2];
 
-    bank = 2'd3;
+    bank = 2'd0;
     model.line_pool.delete();
     for (int s = 0; s < 16; s++)
       model.line_pool.push_back(model.make_line(bank, s, 980 + s));
