@@ -2,6 +2,7 @@
 
 CHECK_BUILD = build/checks
 CHECK_THREADS ?= 2
+CHECK_JOBS ?= 4
 CHECK_VERDICTS ?= $(CHECK_BUILD)/verdicts
 RUN_CHECK = scripts/checks/run_check.sh $(CHECK_VERDICTS)
 CHECK_PNR = $(PNR_SCRIPT) -threads $(CHECK_THREADS)
@@ -48,17 +49,28 @@ signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) bank-final bank-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco
-	-signoff run signoff/rlc_bank.toml -j $(SIGNOFF_THREADS)
-	-signoff run signoff/rlc_top.toml -j $(SIGNOFF_THREADS)
-	-signoff run signoff/rlc_bank_eco.toml -j $(SIGNOFF_THREADS)
-	-signoff run signoff/rlc_top_eco.toml -j $(SIGNOFF_THREADS)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(SIGNOFF_STREAMS) $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 	rm -rf $(CHECK_VERDICTS)
-	-$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) signoff-checks
+	-$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) -j $(CHECK_JOBS) signoff-checks
 	python3 scripts/checks/summary.py --verdicts $(CHECK_VERDICTS) --keys $(SIGNOFF_KEYS) --pending signoff/pending \
 	    --report rlc_bank=$(BANK_SIGNOFF)/report.json --report rlc_top=$(TOP_SIGNOFF)/report.json \
 	    --report rlc_bank_eco=$(BANK_ECO_SIGNOFF)/report.json --report rlc_top_eco=$(TOP_ECO_SIGNOFF)/report.json
 
 signoff-checks: $(addprefix check-,$(SIGNOFF_KEYS))
+
+# Whole sign-off runs, two at a time
+# Only one top runs at a time: the second stream takes both banks first, so the two tops overlap for the last
+# part of the first one only.
+SIGNOFF_STREAMS ?= 2
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_RECORD ?=
+SIGNOFF_ORDER = rlc_top rlc_bank rlc_bank_eco rlc_top_eco
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
+$(addprefix signoff-run-,$(SIGNOFF_ORDER)): signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "signoff: $* started $$(date +%H:%M)"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff/$*.log 2>&1; \
+	    status=$$?; tail -1 build/signoff/$*.log; echo "signoff: $* ended $$(date +%H:%M), exit $$status"
 
 # Flat timing at one corner and mode
 # The key names both (flat_timing_ss_func), and every bank copy reads the bank's own parasitics under its instance.
