@@ -81,6 +81,14 @@ Key                        Judges                                               
                            mean clock arrival                                                                               insertion at the bank"
 ``gate_scan_shift``        scan shift through every chain of both levels                the target's own                    ``tb/gate/gate.mk``
 ``gate_four_state``        control outputs after a reset from the unknown state         the target's own                    ``tb/gate/gate.mk``
+``eco_flat_timing_*``      flat timing as above, on both post-ECO netlists and the      no negative slack                   issue of the kit-update ECO
+                           parasitics of the ECO sign-off runs (SS and FF, both modes)
+``eco_banned_bank``,       banned instances left in the ECO's final DEF                 none                                requirements, section 11
+``eco_banned_top``
+``eco_changed_bank``,      instances changed by the ECO besides like-for-like swaps     at most 5%                          requirements, section 11
+``eco_changed_top``
+``eco_macros_bank``,       macros, outline and pins of the ECO against the frozen       no difference                       requirements, section 11
+``eco_macros_top``         layout
 =========================  ===========================================================  ==================================  ======================================
 
 Flat timing
@@ -446,9 +454,10 @@ this:
 * Fill, tap and decap cells (LEF class ``CORE SPACER`` or ``CORE WELLTAP``)
   are left out of both DEFs. Every other instance, macros included, counts.
 * A like-for-like swap is an instance whose start master is in the
-  replacement list and whose final master is its listed replacement, at the
-  same location and orientation. Swaps are reported apart and not counted as
-  changes.
+  replacement list and whose final master is its listed replacement. Swaps
+  are reported apart, with the number that legalizing moved, and not counted
+  as changes. A replacement can be one site wider than the cell it replaces
+  (``INVx2`` for ``INVx1``), so a swap may move to fit.
 * Added and removed instances are those found in one DEF only. An instance
   in both is changed if its master, location or orientation differs, and is
   counted once if both its master and its place changed. A change of
@@ -460,8 +469,7 @@ name, master, location and orientation, the ``DIEAREA`` points, and every
 pin of the ``PINS`` section by name, attributes (net, direction, use) and
 the layer, shape and placement of each port.
 
-Before the ECO, the final DEFs of the bank and the top (the builds of 20
-December 2026) hold 4,251 and 4,924 instances of banned cells. The top's
+Before the ECO, the final DEFs of the bank and the top (run 024) hold 4,251 and 4,924 instances of banned cells. The top's
 count is of its own cells, since each bank is one macro instance there:
 
 =============================  ===========  ===========
