@@ -81,7 +81,7 @@ Key                        Judges                                               
                            mean clock arrival                                                                               insertion at the bank"
 ``gate_scan_shift``        scan shift through every chain of both levels                the target's own                    ``tb/gate/gate.mk``
 ``gate_four_state``        control outputs after a reset from the unknown state         the target's own                    ``tb/gate/gate.mk``
-``eco_flat_timing_*``      flat timing as above, on both post-ECO netlists and the      no negative slack                   issue of the kit-update ECO
+``eco_flat_timing_*``      flat timing as above, on both post-ECO netlists and the      no negative slack                   requirements, section 11
                            parasitics of the ECO sign-off runs (SS and FF, both modes)
 ``eco_banned_bank``,       banned instances left in the ECO's final DEF                 none                                requirements, section 11
 ``eco_banned_top``
