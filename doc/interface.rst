@@ -229,7 +229,8 @@ Progress
 ~~~~~~~~
 
 The endpoint keeps two time bounds, counted in ``core_clk`` cycles from the
-cycle in which the transfer is registered at its port.
+cycle in which the transfer is registered at its port. Transfers that a core
+reset discards are not counted.
 
 =============================================  ======  ==========================
 Bound                                          Cycles  Holds
