@@ -16,6 +16,25 @@ rlc_bank,setup_slack_ns,0.006077
 rlc_bank,synth_cells,25065
 rlc_bank,timed_endpoints,35512
 rlc_bank,wire_length_um,294571
+rlc_bank_eco,bench_fill_installs_per_kcycle,1000
+rlc_bank_eco,bench_hit_latency_cycles,9
+rlc_bank_eco,bench_hit_lines_per_kcycle,1948
+rlc_bank_eco,bench_mixed_fill_installs_per_kcycle,843
+rlc_bank_eco,bench_mixed_hit_lines_per_kcycle,866
+rlc_bank_eco,bench_one_bank_acknowledge_cycles,17
+rlc_bank_eco,bench_one_bank_request_credit_cycles,92
+rlc_bank_eco,cell_area_um2,5506.06
+rlc_bank_eco,core_area_um2,33592.3
+rlc_bank_eco,die_area_um2,33592.3
+rlc_bank_eco,excepted_endpoints,0
+rlc_bank_eco,exceptions,2
+rlc_bank_eco,hold_slack_ns,0.005651
+rlc_bank_eco,period_ns,1
+rlc_bank_eco,power_mw,75.2013
+rlc_bank_eco,setup_slack_ns,0.004371
+rlc_bank_eco,synth_cells,25065
+rlc_bank_eco,timed_endpoints,35512
+rlc_bank_eco,wire_length_um,295316
 rlc_top,bench_fill_installs_per_kcycle,1000
 rlc_top,bench_hit_latency_cycles,9
 rlc_top,bench_hit_lines_per_kcycle,1948
