@@ -16,9 +16,10 @@ derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
 Note that the design is not signed off. The bank's whole sign-off passes
-(runs/013, repeated on the frozen RTL in runs/022), and the top's ends
-SIGNOFF FAIL on two items that stand in ``signoff/pending`` (runs/021). See
-`What was not checked`_.
+before and after the kit-update ECO (run 026). The top's fails on the static
+drop at the register files (2.05% on VSS against 2.0%), and its ECO on one
+LVS short at a bank's pin edge, and both stand in ``signoff/pending``
+(runs/023, 025, 026). See `What was not checked`_.
 
 Clocks
 ------
@@ -197,8 +198,10 @@ add. The specification gives each level its share in
 =======  ===========  ==============================  ==================
 Level    Share        Measured at sign-off            Run
 =======  ===========  ==============================  ==================
-Bank     0.5%         0.33% on VDD and VSS            runs/013, runs/022
-Top      2.0%         1.61% on VDD, 1.81% on VSS      runs/021
+Bank     0.5%         0.33% on VDD and VSS            runs/026, before and
+                                                      after the ECO
+Top      2.0%         2.05% on VSS, which fails;      runs/026
+                      VDD passes
 =======  ===========  ==============================  ==================
 
 The top's sign-off loads each bank copy with the bank's own sign-off power
@@ -302,22 +305,22 @@ stage that makes the file first.
      - Made by
    * - ``rlc_bank/rlc_bank.lef``
      - abstract, with the reserved M6 tracks open and the supply pads in 2.688 um pieces
-     - ``make top-views``, from the bank's final database
+     - ``make bank-eco-views``, from the ECO bank's final database
    * - ``rlc_bank/rlc_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views, functional mode
-     - ``make bank-views``
+     - timing views, functional mode, on the kit update's RC
+     - ``make bank-eco-views``
    * - ``rlc_bank/rlc_bank_clock_SS.rpt``, ``_TT.rpt``, ``_FF.rpt``
      - clock insertion at the bank's port registers
-     - ``make bank-views``
+     - ``make bank-eco-views``
    * - ``rlc_bank/rlc_bank.gds``
      - GDS
-     - ``make bank-final``
+     - ``make bank-eco``
    * - ``rlc_bank/rlc_bank.v``
      - final netlist
-     - ``make bank-final``
+     - ``make bank-eco``
    * - ``rlc_bank/rlc_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics
-     - the bank's sign-off run (``signoff run signoff/rlc_bank.toml``)
+     - the bank ECO's sign-off run (``signoff run signoff/rlc_bank_eco.toml``)
    * - ``rlc_bank/rlc_bank_func.sdc``, ``_shift.sdc``
      - constraints of each mode
      - ``constraints/``
@@ -328,14 +331,14 @@ stage that makes the file first.
      - scan chain order
      - ``make bank-place``
    * - ``rlc_top/rlc_top.gds``
-     - GDS with the bank's GDS merged in
-     - ``make top-final``
+     - GDS with the ECO bank's GDS merged in
+     - ``make top-eco``
    * - ``rlc_top/rlc_top.v``
      - final netlist
-     - ``make top-final``
+     - ``make top-eco``
    * - ``rlc_top/rlc_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics
-     - the top's sign-off run (``signoff run signoff/rlc_top.toml``)
+     - the top ECO's sign-off run (``signoff run signoff/rlc_top_eco.toml``)
    * - ``rlc_top/rlc_top_func.sdc``, ``_shift.sdc``
      - constraints of each mode
      - ``constraints/``
@@ -346,8 +349,8 @@ stage that makes the file first.
      - scan chain order of chains 0 to 31
      - ``make top-place``
    * - ``eco/``
-     - the ECO scripts named in ``HANDOFF_ECO_SCRIPTS``
-     - the ECO flow
+     - the kit-update and ECO scripts named in ``HANDOFF_ECO_SCRIPTS``
+     - the repository
 
 The netlists leave out the fill, tap and decap cells, as the flow's final
 stage writes them, and keep the tie cells. The SPEF files come from the
@@ -363,15 +366,15 @@ unless it removes exactly one such line. The views time the routed bank on
 the flow's own extraction (``6_final.spef``), not on sign-off's.
 
 The target also fails if the timing views or clock reports that the top was
-built on (its copies in ``build/rlc_top/views``) differ from the ones handed
+built on (its copies in ``build/rlc_top/eco/views``) differ from the ones handed
 off, or if a signal pin of either level lies on no single edge of its die.
 ``make handoff-test`` runs ``tests/cases/handoff_sources.sh``, which hands
 off stand-in files and must see the target refuse a missing source, a
 missing ECO script, another timing view at the top and a pin off the edges.
 
-The released build is the one after the ECO. Each source is a make variable
-whose default is the final stage of the current flow, so you can point the
-target at the ECO's results without editing it:
+The released build is the one after the kit-update ECO, and the target
+takes it by default. Each source is a make variable, so you can point the
+target at another build, such as the frozen one, without editing it:
 
 .. list-table::
    :header-rows: 1
@@ -381,69 +384,63 @@ target at the ECO's results without editing it:
      - Default
      - Files
    * - ``HANDOFF_BANK_GDS``, ``HANDOFF_BANK_NETLIST``, ``HANDOFF_BANK_DEF``
-     - ``6_final.gds``, ``.v`` and ``.def`` in ``BANK_RESULTS``
+     - ``6_final.gds``, ``.v`` and ``.def`` in ``BANK_ECO_RESULTS``
      - the bank's layout
    * - ``HANDOFF_BANK_SCAN``
      - ``scan_chains.txt`` in ``BANK_RESULTS``
-     - the bank's chain order
+     - the bank's chain order, which the ECO keeps
    * - ``HANDOFF_BANK_LEF``
-     - ``rlc_bank.lef`` in ``TOP_VIEWS``
+     - ``rlc_bank.lef`` in ``TOP_ECO_VIEWS``
      - the abstract
    * - ``HANDOFF_BANK_VIEWS``
-     - ``BANK_RESULTS``
+     - ``BANK_ECO_RESULTS``
      - ``rlc_bank_CORNER.lib``
    * - ``HANDOFF_BANK_CLOCK_DIR``
-     - ``BANK_REPORTS``
+     - ``BANK_ECO_REPORTS``
      - ``6_final_clock_CORNER.rpt``
    * - ``HANDOFF_TOP_BANK_VIEWS``
-     - ``TOP_VIEWS``
+     - ``TOP_ECO_VIEWS``
      - the top's copies of the views and clock reports
    * - ``HANDOFF_BANK_SPEF_DIR``
-     - ``build/signoff/rlc_bank/parasitics``
+     - ``build/signoff/rlc_bank_eco/parasitics``
      - ``SS.spef``, ``TT.spef``, ``FF.spef``
    * - ``HANDOFF_TOP_GDS``, ``HANDOFF_TOP_NETLIST``, ``HANDOFF_TOP_DEF``
-     - ``6_final.gds``, ``.v`` and ``.def`` in ``TOP_RESULTS``
+     - ``6_final.gds``, ``.v`` and ``.def`` in ``TOP_ECO_RESULTS``
      - the top's layout
    * - ``HANDOFF_TOP_SCAN``
      - ``scan_chains.txt`` in ``TOP_RESULTS``
-     - the top's chain order
+     - the top's chain order, which the ECO keeps
    * - ``HANDOFF_TOP_SPEF_DIR``
-     - ``build/signoff/rlc_top/parasitics``
+     - ``build/signoff/rlc_top_eco/parasitics``
      - as for the bank
-   * - ``HANDOFF_BANK_ORIGIN``, ``HANDOFF_TOP_ORIGIN``
-     - ``make bank-final``, ``make top-final``
-     - the maker of each layout, as the manifest names it
+   * - ``HANDOFF_BANK_ORIGIN``, ``HANDOFF_TOP_ORIGIN``, ``HANDOFF_VIEWS_ORIGIN``
+     - ``make bank-eco``, ``make top-eco``, ``make bank-eco-views``
+     - the makers, as the manifest names them
+   * - ``HANDOFF_SIGNOFF_SUFFIX``
+     - ``_eco``
+     - the sign-off configuration named in the manifest's SPEF lines
    * - ``HANDOFF_ECO_SCRIPTS``
-     - empty
+     - ``scripts/kit_update.py``, ``flow/kit.mk``, ``flow/eco.mk``,
+       ``flow/eco/eco_round.tcl``
      - files copied into ``eco/``
 
-An ECO that changes the bank changes its views too. The ECO flow
-(``flow/eco.mk``) writes the bank's abstract, timing views and clock reports
-again from the ECO's database and builds the top's ECO on copies of them,
-and each ECO layout needs a sign-off run of its own for its parasitics. The
-ECO flow's make variables can name the files, in single quotes so that make
-and not the shell expands them::
-
-    make handoff HANDOFF_BANK_ORIGIN="make bank-eco" HANDOFF_TOP_ORIGIN="make top-eco" \
-        HANDOFF_BANK_GDS='$(BANK_ECO_RESULTS)/6_final.gds' HANDOFF_BANK_NETLIST='$(BANK_ECO_RESULTS)/6_final.v' \
-        HANDOFF_BANK_DEF='$(BANK_ECO_RESULTS)/6_final.def' HANDOFF_BANK_VIEWS='$(BANK_ECO_RESULTS)' \
-        HANDOFF_BANK_CLOCK_DIR='$(BANK_ECO_REPORTS)' HANDOFF_BANK_LEF='$(TOP_ECO_VIEWS)/rlc_bank.lef' \
-        HANDOFF_TOP_BANK_VIEWS='$(TOP_ECO_VIEWS)' HANDOFF_TOP_GDS='$(TOP_ECO_RESULTS)/6_final.gds' \
-        HANDOFF_TOP_NETLIST='$(TOP_ECO_RESULTS)/6_final.v' HANDOFF_TOP_DEF='$(TOP_ECO_RESULTS)/6_final.def' \
-        HANDOFF_BANK_SPEF_DIR=build/signoff/rlc_bank_eco/parasitics \
-        HANDOFF_TOP_SPEF_DIR=build/signoff/rlc_top_eco/parasitics HANDOFF_ECO_SCRIPTS='$(ECO_SCRIPTS)'
-
-The ECO leaves the scan chains as they were, so the scan chain files keep
-their defaults.
+The ECO changes the bank, so its views are written again from the ECO's
+database (``make bank-eco-views``), and the top's ECO is built on copies of
+them. Each ECO layout has a sign-off run of its own for its parasitics
+(``signoff/rlc_bank_eco.toml``, ``signoff/rlc_top_eco.toml``), which ``make
+signoff`` runs.
 
 What was not checked
 --------------------
 
-* The top's whole sign-off ends SIGNOFF FAIL on 14,464 router end-of-line
-  markers where top wires end at the bank pins and 3,831 V6 spacing markers
-  in the register files' via stacks (runs/021, ``signoff/pending``).
-* The kit update has not been taken in the final build before the ECO
-  (README.rst, "Status").
+* The top's whole sign-off fails on the static drop at the register files
+  (2.05% on VSS), and its DRC deck did not end in run 026. The V6 spacing
+  markers of run 021 are cleared by construction (48 nm between cuts), and
+  no V6 spacing marker was among the first 179 windows of run 026.
+* The top's ECO fails LVS on one short at a bank's pin edge, and its drop,
+  routing, DRC, clocks and mutants were not judged (run 026).
+* ``signoff run --release`` has not run on either ECO configuration, and
+  ``make handoff`` has not been run on the ECO build.
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
 * The kit has one set of extraction rules, so the parasitics of SS, TT and
@@ -456,7 +453,8 @@ What was not checked
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
-  ``make signoff`` has not been run from an empty build folder.
+  ``make signoff`` ran from an empty build folder once and did not end
+  (run 026).
 * The drop along a bank pad between a bank strap and the nearest top strap
   is estimated at 0.1% and is in neither level's analysis
   (``doc/design_review.rst``, R14).

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each decisive run of the flow has a row here and a record of its own. Timing
-is setup at SS in functional mode and hold at FF, as the run read it.
+is setup at SS in functional mode and hold at FF, as the run read it. Runs 024
+and 025 give the bank's figure, then the top's.
 
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 Run    Stage reached              WNS                  TNS      Hold                 Overflow             DRC          Area
@@ -23,6 +24,10 @@ Run    Stage reached              WNS                  TNS      Hold            
 020    top global route           -40.8 ps (shift)     -41 ps   +5.8 ps              149 global route     not routed   151,457 um2, 80%
 021    top sign-off (FAIL)        +42.7 ps             0        +5.4 ps              0 over the tracks    3,831 deck   190,023 um2 die, 80%
 022    RTL freeze (0e74876)       --                   --       --                   --                   --           --
+023    top routed, slack+routing  +52.4 ps             0        +6.5 ps              0 over the tracks    not run      190,023 um2 die
+024    kit update on frozen       +5.9 / +32.2 ps      0        +5.0 / +5.4 ps       --                   --           --
+025    ECO, both levels           +4.4 / +9.0 ps       0        +5.7 / +3.7 ps       0 over the tracks    0 / not run  unchanged outlines
+026    make signoff (partial)     +52.4 ps             0        +6.5 ps              0 over the tracks    not ended    190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -43,6 +48,10 @@ Records:
 * `020-top-clock-tree.rst`_
 * `021-top-routing.rst`_
 * `022-rtl-freeze.rst`_
+* `023-top-closure.rst`_
+* `024-kit-update-estimate.rst`_
+* `025-kit-update-eco.rst`_
+* `026-make-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -60,3 +69,7 @@ Records:
 .. _020-top-clock-tree.rst: 020-top-clock-tree.rst
 .. _021-top-routing.rst: 021-top-routing.rst
 .. _022-rtl-freeze.rst: 022-rtl-freeze.rst
+.. _023-top-closure.rst: 023-top-closure.rst
+.. _024-kit-update-estimate.rst: 024-kit-update-estimate.rst
+.. _025-kit-update-eco.rst: 025-kit-update-eco.rst
+.. _026-make-signoff.rst: 026-make-signoff.rst
