@@ -4,6 +4,8 @@ rlc_bank,bench_hit_latency_cycles,9
 rlc_bank,bench_hit_lines_per_kcycle,1948
 rlc_bank,bench_mixed_fill_installs_per_kcycle,843
 rlc_bank,bench_mixed_hit_lines_per_kcycle,866
+rlc_bank,bench_one_bank_acknowledge_cycles,16
+rlc_bank,bench_one_bank_request_credit_cycles,64
 rlc_bank,cell_area_um2,5435.86
 rlc_bank,core_area_um2,33592.3
 rlc_bank,die_area_um2,33592.3
@@ -21,8 +23,8 @@ rlc_bank_eco,bench_hit_latency_cycles,9
 rlc_bank_eco,bench_hit_lines_per_kcycle,1948
 rlc_bank_eco,bench_mixed_fill_installs_per_kcycle,843
 rlc_bank_eco,bench_mixed_hit_lines_per_kcycle,866
-rlc_bank_eco,bench_one_bank_acknowledge_cycles,17
-rlc_bank_eco,bench_one_bank_request_credit_cycles,92
+rlc_bank_eco,bench_one_bank_acknowledge_cycles,16
+rlc_bank_eco,bench_one_bank_request_credit_cycles,64
 rlc_bank_eco,cell_area_um2,5506.06
 rlc_bank_eco,core_area_um2,33592.3
 rlc_bank_eco,die_area_um2,33592.3
