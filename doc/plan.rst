@@ -259,14 +259,14 @@ both final DEFs). Logic holds every standard cell but buffers (``BUF*``, the
 ``HB*`` delay cells) and clock cells (clock gates and the tree's buffers).
 Fill, tap and decap cells are not counted.
 
-=====================  ========  =========  ========  =========
+=====================  ========  ==========  ========  =========
 Cells                  One bank  Four banks  Top       Design
-=====================  ========  =========  ========  =========
-Logic                  25,726    102,904    44,670    147,574
-Buffers                6,966     27,864     46,700    74,564
-Clock cells            522       2,088      1,319     3,407
-Placed standard cells  33,214    132,856    92,689    225,545
-=====================  ========  =========  ========  =========
+=====================  ========  ==========  ========  =========
+Logic                  25,726    102,904     44,670    147,574
+Buffers                6,966     27,864      46,700    74,564
+Clock cells            522       2,088       1,319     3,407
+Placed standard cells  33,214    132,856     92,689    225,545
+=====================  ========  ==========  ========  =========
 
 The logic is within 3% of the corrected plan. Of the top's buffers, 17,926
 repair slew on long wires, 17,898 pad hold (9,683 of them after the clock tree,
