@@ -434,9 +434,10 @@ What was not checked
 --------------------
 
 * The top's whole sign-off fails on the static drop at the register files
-  (2.05% on VSS), and its DRC deck did not end in run 026. The V6 spacing
-  markers of run 021 are cleared by construction (48 nm between cuts), and
-  no V6 spacing marker was among the first 179 windows of run 026.
+  (2.05% on VSS). Its timing audit (clocks, sdc, constrained, exceptions)
+  ran out of time in run 026 beside other runs, and its ``levels`` check did
+  not find the bank's run, so these were not judged on this layout. Its
+  DRC, LVS, routing and slack pass.
 * The top's ECO fails LVS on one short at a bank's pin edge, and its drop,
   routing, DRC, clocks and mutants were not judged (run 026).
 * ``signoff run --release`` has not run on either ECO configuration, and

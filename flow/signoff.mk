@@ -59,12 +59,14 @@ signoff:
 signoff-checks: $(addprefix check-,$(SIGNOFF_KEYS))
 
 # Whole sign-off runs, two at a time
-# Only one top runs at a time: the second stream takes both banks first, so the two tops overlap for the last
-# part of the first one only.
+# Each top waits for its bank's run, whose verdict on the same GDS its levels check reads. Run 026 started the
+# top beside the bank and failed levels, and the top's timing audit ran out of time beside a second top.
 SIGNOFF_STREAMS ?= 2
+signoff-run-rlc_top: signoff-run-rlc_bank
+signoff-run-rlc_top_eco: signoff-run-rlc_bank_eco signoff-run-rlc_top
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RECORD ?=
-SIGNOFF_ORDER = rlc_top rlc_bank rlc_bank_eco rlc_top_eco
+SIGNOFF_ORDER = rlc_bank rlc_bank_eco rlc_top rlc_top_eco
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 $(addprefix signoff-run-,$(SIGNOFF_ORDER)): signoff-run-%:
 	@mkdir -p build/signoff

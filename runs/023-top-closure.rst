@@ -67,7 +67,7 @@ second attempt.
 Attempt          V6 cut spacing    VDD drop                VSS drop (limit 2.0%)   Run
 ===============  ================  ======================  ======================  ============================
 default pitch    34 nm             1.61%                   1.81%                   run 021, sign-off
-0.34 x 0.08 um   48 nm             passes (1 of 2 items)   2.05%, fails            run 026, sign-off;
+0.34 x 0.08 um   48 nm             passes (1 of 2 items)   2.05%, fails            run 026, sign-off (DRC clean);
                                    1.55% estimate          2.52% estimate          estimate on ``f58b218``
 0.078 x 0.078    46 nm             1.44% estimate          2.28% estimate          estimate only; not kept
 ===============  ================  ======================  ======================  ============================

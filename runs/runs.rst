@@ -27,7 +27,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 023    top routed, slack+routing  +52.4 ps             0        +6.5 ps              0 over the tracks    not run      190,023 um2 die
 024    kit update on frozen       +5.9 / +32.2 ps      0        +5.0 / +5.4 ps       --                   --           --
 025    ECO, both levels           +4.4 / +9.0 ps       0        +5.7 / +3.7 ps       0 over the tracks    0 / not run  unchanged outlines
-026    make signoff (partial)     +52.4 ps             0        +6.5 ps              0 over the tracks    not ended    190,023 um2 die
+026    make signoff (FAIL)        +52.4 ps             0        +6.5 ps              0 over the tracks    0            190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:

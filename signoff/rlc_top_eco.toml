@@ -53,6 +53,7 @@ load_ff = 10
 # Hardened bank, placed four times
 [[macro]]
 name = "rlc_bank"
+report = "build/signoff/rlc_bank_eco/report.json"
 lef = "$bank_views/rlc_bank.lef"
 gds = "build/rlc_bank/results/asap7/rlc_bank/$bank_layout/6_final.gds"
 lib = { slow = "$bank_views/rlc_bank_slow.lib", typical = "$bank_views/rlc_bank_typical.lib", fast = "$bank_views/rlc_bank_fast.lib" }
