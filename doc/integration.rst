@@ -440,8 +440,9 @@ What was not checked
   DRC, LVS, routing and slack pass.
 * The top's ECO fails LVS on one short at a bank's pin edge, and its drop,
   routing, DRC, clocks and mutants were not judged (run 026).
-* ``signoff run --release`` has not run on either ECO configuration, and
-  ``make handoff`` has not been run on the ECO build.
+* ``signoff run --release`` passes on the bank's ECO configuration and has
+  not run on the top's, and ``make handoff`` has not been run on the ECO
+  build.
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
 * The kit has one set of extraction rules, so the parasitics of SS, TT and

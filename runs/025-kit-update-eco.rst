@@ -107,7 +107,9 @@ FF, in both modes.
 Not done
 --------
 
-* ``signoff run --release`` on the ECO configurations did not run. A first
-  release run of the bank's was stopped to keep memory for run 026.
+* ``signoff run signoff/rlc_bank_eco.toml --release`` ended SIGNOFF PASS
+  with 30 checks, its record check comparing 21 figures with run 026's
+  (commit ``a74920a``, layout of run 026). The top's release run did not
+  run, since its ECO fails LVS.
 * ``make handoff`` was not run on the ECO build, since the top's ECO
   sign-off did not finish.
