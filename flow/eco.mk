@@ -13,7 +13,7 @@ TOP_ECO_HOLD_MARGIN ?= -0.001
 ECO_SHIFT_HOLD_MARGIN ?= -0.001
 ECO_ROUTE_SECONDS = 2400
 ECO_FILL_CELLS = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-ECO_SCRIPTS = flow/eco/eco_round.tcl
+ECO_SCRIPTS = flow/eco/eco_round.tcl flow/eco/abstract_update.tcl
 
 # One round: start and end database, SDC, swap or not, repairs, slow and fast libraries, barred cells, hold margin
 eco_round = ECO_DB_IN=$(1) ECO_DB_OUT=$(2) ECO_SDC=$(3) ECO_SWAP=$(4) ECO_REPAIR="$(5)" \
@@ -121,11 +121,14 @@ $(TOP_ECO_STAMPS)/final.hash: $(TOP_ECO_BUILD)/eco_2_shift.odb $(BANK_ECO_RESULT
 	@scripts/stamp.sh $@ $(TOP_ECO_BUILD)/eco_2_shift.odb $(BANK_ECO_RESULTS)/6_final.gds $(ECO_KIT_FILES) $(TOP_CONFIG) \
 	    $(TOP_ROUTE_CONFIG) flow/rlc_top/final_layers.tcl
 
-# Round 1: swap the banned cells, then repair setup and hold in functional mode
+# Round 1: the ECO bank's abstract, then swap the banned cells and repair setup and hold in functional mode
+# The bank's ECO reroutes some of its wires at its pin edge, which its abstract carries. The top's wires within
+# 0.2 um of a changed shape are routed again, as are those of every changed cell.
 $(TOP_ECO_BUILD)/eco_1_func.odb: $(TOP_ECO_STAMPS)/func.hash
 	@echo "ECO round 1: rlc_top, banned cells and functional mode"
 	@mkdir -p $(@D)
-	@$(call eco_round,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_SDC),1,setup hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(TOP_ECO_HOLD_MARGIN))
+	@ECO_ABSTRACT=$(TOP_ECO_VIEWS)/rlc_bank.lef ECO_ABSTRACT_MASTER=rlc_bank \
+	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_SDC),1,setup hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(TOP_ECO_HOLD_MARGIN))
 
 # Round 2: hold in shift mode
 $(TOP_ECO_BUILD)/eco_2_shift.odb: $(TOP_ECO_STAMPS)/shift.hash

@@ -12,7 +12,7 @@ KIT_OUTPUTS = $(addprefix $(KIT_BUILD)/,rcx_patterns.rules set_rc.tcl banned_cel
 
 # Seen-to-fail cases
 KIT_CHECK_CASES = check_kit_rules_truncated check_kit_liberty_broken check_eco_banned_left check_eco_changed_share \
-    check_eco_macro_moved check_eco_pin_moved
+    check_eco_macro_moved check_eco_pin_moved eco_abstract_update
 
 .PHONY: kit-update kit-check-tests
 
@@ -37,7 +37,7 @@ kit-check-tests:
 	@mkdir -p $(CHECK_BUILD)/tests
 	@failed=0; \
 	for case in $(KIT_CHECK_CASES); do \
-	    sh tests/cases/$$case.sh > $(CHECK_BUILD)/tests/$$case.log 2>&1; \
+	    PNR_SCRIPT="$(PNR_SCRIPT)" sh tests/cases/$$case.sh > $(CHECK_BUILD)/tests/$$case.log 2>&1; \
 	    tail -1 $(CHECK_BUILD)/tests/$$case.log; \
 	    grep -q "^PASS: $$case$$" $(CHECK_BUILD)/tests/$$case.log || failed=$$((failed + 1)); \
 	done; \

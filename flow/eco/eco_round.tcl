@@ -8,6 +8,16 @@ read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Put a hardened block's instances on its post-ECO abstract, and note the nets that run on a shape that changed
+set abstract_nets {}
+if {[info exists ::env(ECO_ABSTRACT)] && $::env(ECO_ABSTRACT) ne ""} {
+    source [file join [file dirname [info script]] abstract_update.tcl]
+    set changed [abstract_update::apply $block $::env(ECO_ABSTRACT_MASTER) $::env(ECO_ABSTRACT) \
+        [file rootname $::env(ECO_DB_OUT)]_abstract]
+    set abstract_nets [abstract_update::nets_near $block [$db findMaster $::env(ECO_ABSTRACT_MASTER)] $changed 0.2]
+    puts "ECO abstract: [llength $abstract_nets] nets run within 0.2 um of a changed shape of $::env(ECO_ABSTRACT_MASTER)"
+}
+
 # Constraints of the round's mode on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -112,6 +122,7 @@ dict for {name attributes} $before {
     }
 }
 close $report
+foreach net $abstract_nets { dict set touched [$net getName] $net }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
