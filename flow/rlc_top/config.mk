@@ -67,6 +67,11 @@ export TOP_STRAP_PITCH = 5.376
 # The first strap centre. With the last strap 1.5 um inside the east edge, its via stacks keep their spacing to
 # the link ports' M6 pins there, and no strap straddles a bank's edge.
 export TOP_STRAP_OFFSET = 2.84
+# Centres of the landing grid's first VDD and VSS straps from a register file's origin. Each slice starts
+# about 1.44 um before a VDD strap centre of the top grid: its VDD straps stand there and 5.376 um further, and
+# its VSS straps at the top's VSS strap and midway to each VDD strap, 0.8 um apart.
+export TOP_LANDING_VDD_OFFSET = 1.436
+export TOP_LANDING_VSS_OFFSET = 2.78
 # The M8 mesh is dense because the landing buffer's register files draw about 56 mW in a 120 x 34 um row, which
 # at a 12 um pitch of 1.6 um straps read 5% of drop there. 2.0 um is the widest M8 strap that the kit allows,
 # and it needs 1.0 um of spacing.

@@ -37,5 +37,13 @@ define_pdn_grid -name bank -macro -cells rlc_bank
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Register file supply pins
+# Each slice's pins would cross one VSS strap of the top grid and two VDD straps. Straps of a macro grid take the
+# place of the top's M7 straps over each slice: VDD where the top's stand, and VSS three times, at the top's strap
+# and midway between it and each VDD strap. They join the M8 mesh above.
 define_pdn_grid -name landing -macro -cells fakeregfile_128x64
+add_pdn_stripe -grid landing -layer M7 -width 0.544 -nets VDD -offset $::env(TOP_LANDING_VDD_OFFSET) \
+    -pitch $strap_pitch -number_of_straps 2
+add_pdn_stripe -grid landing -layer M7 -width 0.544 -nets VSS -offset $::env(TOP_LANDING_VSS_OFFSET) \
+    -pitch [expr {$strap_pitch / 4}] -number_of_straps 3
 add_pdn_connect -grid landing -layers {M4 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid landing -layers {M7 M8}
