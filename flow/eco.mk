@@ -122,18 +122,21 @@ $(TOP_ECO_STAMPS)/final.hash: $(TOP_ECO_BUILD)/eco_2_shift.odb $(BANK_ECO_RESULT
 	    $(TOP_ROUTE_CONFIG) flow/rlc_top/final_layers.tcl
 
 # Round 1: the ECO bank's abstract, then swap the banned cells and repair setup and hold in functional mode
-# The bank's ECO reroutes some of its wires at its pin edge, which its abstract carries. The top's wires within
-# 0.2 um of a changed shape are routed again, as are those of every changed cell.
+# The bank's ECO reroutes some of its wires at its pin edge, which its abstract carries. Both rounds route against
+# that abstract, and round 1 routes again the top's wires within 0.2 um of a changed shape, as well as those of
+# every changed cell.
+TOP_ECO_ABSTRACT = ECO_ABSTRACT=$(TOP_ECO_VIEWS)/rlc_bank.lef ECO_ABSTRACT_MASTER=rlc_bank \
+    ECO_ABSTRACT_LIBS="slow:$(TOP_ECO_VIEWS)/rlc_bank_slow.lib fast:$(TOP_ECO_VIEWS)/rlc_bank_fast.lib"
 $(TOP_ECO_BUILD)/eco_1_func.odb: $(TOP_ECO_STAMPS)/func.hash
 	@echo "ECO round 1: rlc_top, banned cells and functional mode"
 	@mkdir -p $(@D)
-	@ECO_ABSTRACT=$(TOP_ECO_VIEWS)/rlc_bank.lef ECO_ABSTRACT_MASTER=rlc_bank \
+	@$(TOP_ECO_ABSTRACT) ECO_ABSTRACT_NEAR=0.2 \
 	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_SDC),1,setup hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(TOP_ECO_HOLD_MARGIN))
 
 # Round 2: hold in shift mode
 $(TOP_ECO_BUILD)/eco_2_shift.odb: $(TOP_ECO_STAMPS)/shift.hash
 	@echo "ECO round 2: rlc_top, shift mode"
-	@$(call eco_round,$(TOP_ECO_BUILD)/eco_1_func.odb,$@,$(TOP_ECO_SHIFT_SDC),0,hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(ECO_SHIFT_HOLD_MARGIN))
+	@$(TOP_ECO_ABSTRACT) $(call eco_round,$(TOP_ECO_BUILD)/eco_1_func.odb,$@,$(TOP_ECO_SHIFT_SDC),0,hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(ECO_SHIFT_HOLD_MARGIN))
 
 # Final report, DEF, netlist and GDS, with the ECO bank's GDS merged in
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.v: $(TOP_ECO_RESULTS)/6_final.gds

@@ -99,23 +99,51 @@ proc abstract_update::key {rect} {
 }
 
 # Put the block's instances on the new abstract; return the rectangles that changed, in the master's coordinates
-# The database can't change a master's shapes, and a second library of the same name is refused, so the new
-# abstract is read from a copy under another file name, as a second master of the same name, and the instances
-# are swapped onto it. DEF, GDS and netlists name the cell as before.
-proc abstract_update::apply {block name lef scratch} {
+# The database can't change a master's shapes, and the router and the global router find a master by its name, so
+# the new abstract is read as a master of another name (NAME_update), with copies of the timing views whose cell
+# takes that name, and the instances are swapped onto it. restore puts them back on NAME before the database is
+# written, so that DEF, GDS and netlists name the cell as before. libs: list of {corner liberty}.
+proc abstract_update::apply {block name lef libs scratch} {
     set db [$block getDataBase]
-    set old_master [$db findMaster $name]
-    if {$old_master eq "NULL"} { error "no master $name in the database" }
-    set lib_name ${name}_update
-    if {[$db findLib $lib_name] ne "NULL"} { error "a library $lib_name is in the database already" }
+    set old_master [abstract_update::find_master $db $name]
+    set new_name ${name}_update
     file mkdir $scratch
-    set copy [file join $scratch $lib_name.lef]
-    file copy -force $lef $copy
-    ::read_lef $copy
-    set lib [$db findLib $lib_name]
-    if {$lib eq "NULL"} { error "$copy was not read as library $lib_name" }
-    set new_master [$lib findMaster $name]
-    if {$new_master eq "NULL"} { error "$lef has no macro $name" }
+
+    # Timing views with the new cell name, one a corner
+    foreach pair $libs {
+        lassign $pair corner lib
+        set input [open $lib]
+        set text [read $input]
+        close $input
+        set count [regsub -all "\\ycell\\s*\\(\\s*\"?$name\"?\\s*\\)" $text "cell ($new_name)" text]
+        if {$count != 1} { error "$lib has $count cells named $name, one expected" }
+        if {![regsub {\ylibrary\s*\(\s*"?([^)"\s]+)"?\s*\)} $text "library (\\1_update)" text]} {
+            error "$lib has no library name"
+        }
+        set copy [file join $scratch ${new_name}_$corner.lib]
+        set output [open $copy w]
+        puts -nonewline $output $text
+        close $output
+        read_liberty -corner $corner $copy
+    }
+
+    # The abstract with the new name, read once into the database
+    set new_master [$db findMaster $new_name]
+    if {$new_master eq "NULL"} {
+        set input [open $lef]
+        set text [read $input]
+        close $input
+        set count 0
+        incr count [regsub -all -line "^(MACRO|  FOREIGN|END) $name\\y" $text "\\1 $new_name" text]
+        if {$count != 3} { error "$lef: $count lines name macro $name, three expected (MACRO, FOREIGN, END)" }
+        set copy [file join $scratch $new_name.lef]
+        set output [open $copy w]
+        puts -nonewline $output $text
+        close $output
+        ::read_lef $copy
+        set new_master [$db findMaster $new_name]
+        if {$new_master eq "NULL"} { error "$copy was not read" }
+    }
 
     # Same size and pins, each with as many ports
     if {[$new_master getWidth] != [$old_master getWidth] || [$new_master getHeight] != [$old_master getHeight]} {
@@ -148,8 +176,40 @@ proc abstract_update::apply {block name lef scratch} {
         incr count
     }
     if {$count == 0} { error "no instance of $name in the block" }
-    puts "Abstract update: $count instances of $name on $lef, $pins pins and [llength $changed] rectangles changed"
+    foreach pair $libs {
+        set corner [lindex $pair 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] ne $new_master} continue
+            set cell [get_lib_cells -quiet [get_property [get_cells [$inst getName]] ref_name]]
+            if {[llength $cell] == 0} { error "[$inst getName] has no timing view as $new_name" }
+        }
+    }
+    puts "Abstract update: $count instances of $name on $lef as $new_name, $pins pins and [llength $changed] rectangles changed"
     return $changed
+}
+
+# Put the instances back on the master of the old name
+proc abstract_update::restore {block name} {
+    set db [$block getDataBase]
+    set old_master [abstract_update::find_master $db $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "${name}_update"} continue
+        if {![$inst swapMaster $old_master]} { error "[$inst getName] could not return to $name" }
+        incr count
+    }
+    puts "Abstract update: $count instances back on $name"
+}
+
+# The one master of a name
+proc abstract_update::find_master {db name} {
+    set found {}
+    foreach lib [$db getLibs] {
+        set master [$lib findMaster $name]
+        if {$master ne "NULL"} { lappend found $master }
+    }
+    if {[llength $found] != 1} { error "[llength $found] masters named $name in the database, one expected" }
+    return [lindex $found 0]
 }
 
 # Nets of the parent with a wire on a changed rectangle's layer within margin microns of it, at any instance of the

@@ -9,13 +9,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Put a hardened block's instances on its post-ECO abstract, and note the nets that run on a shape that changed
+# ECO_ABSTRACT_NEAR is the distance in um, in the first round only.
 set abstract_nets {}
 if {[info exists ::env(ECO_ABSTRACT)] && $::env(ECO_ABSTRACT) ne ""} {
     source [file join [file dirname [info script]] abstract_update.tcl]
-    set changed [abstract_update::apply $block $::env(ECO_ABSTRACT_MASTER) $::env(ECO_ABSTRACT) \
+    set libs [lmap pair $::env(ECO_ABSTRACT_LIBS) { split $pair : }]
+    set changed [abstract_update::apply $block $::env(ECO_ABSTRACT_MASTER) $::env(ECO_ABSTRACT) $libs \
         [file rootname $::env(ECO_DB_OUT)]_abstract]
-    set abstract_nets [abstract_update::nets_near $block [$db findMaster $::env(ECO_ABSTRACT_MASTER)] $changed 0.2]
-    puts "ECO abstract: [llength $abstract_nets] nets run within 0.2 um of a changed shape of $::env(ECO_ABSTRACT_MASTER)"
+    if {[info exists ::env(ECO_ABSTRACT_NEAR)] && $::env(ECO_ABSTRACT_NEAR) ne ""} {
+        set abstract_nets [abstract_update::nets_near $block [$db findMaster $::env(ECO_ABSTRACT_MASTER)_update] \
+            $changed $::env(ECO_ABSTRACT_NEAR)]
+        puts "ECO abstract: [llength $abstract_nets] nets run within $::env(ECO_ABSTRACT_NEAR) um of a changed shape"
+    }
 }
 
 # Constraints of the round's mode on the built tree
@@ -136,4 +141,7 @@ detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$::env(DETAILED_ROUTE_ARGS)
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 time_wires "after repair"
+if {[info exists ::env(ECO_ABSTRACT)] && $::env(ECO_ABSTRACT) ne ""} {
+    abstract_update::restore $block $::env(ECO_ABSTRACT_MASTER)
+}
 write_db $::env(ECO_DB_OUT)

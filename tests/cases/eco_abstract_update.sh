@@ -76,7 +76,7 @@ run() {
 lef "$work/blk.lef" 10 2.000 "$pin_b"
 # The bank's ECO moved its own wire over pin a: the old and the new shape change
 lef "$work/new.lef" 10 1.500 "$pin_b"
-run PASS "2 rectangles changed, u0 on library blk_update" "$work/new.lef"
+run PASS "2 rectangles changed, u0 on blk_update and back on blk" "$work/new.lef"
 # A pin is missing
 lef "$work/no_pin.lef" 10 1.500 ""
 run FAIL "the pins of blk differ" "$work/no_pin.lef"

@@ -12,9 +12,10 @@ set master [$db findMaster blk]
 set inst [odb::dbInst_create $block $master u0]
 $inst setLocation 20000 30000
 $inst setPlacementStatus PLACED
-if {[catch {abstract_update::apply $block blk $::env(NEW_LEF) $::env(SCRATCH)} result]} {
+if {[catch {abstract_update::apply $block blk $::env(NEW_LEF) {} $::env(SCRATCH)} result]} {
     puts "FAIL: $result"
     exit 1
 }
-set lib [[$inst getMaster] getLib]
-puts "PASS: [llength $result] rectangles changed, u0 on library [$lib getName]"
+set updated [[$inst getMaster] getName]
+abstract_update::restore $block blk
+puts "PASS: [llength $result] rectangles changed, u0 on $updated and back on [[$inst getMaster] getName]"
