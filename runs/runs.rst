@@ -28,6 +28,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 024    kit update on frozen       +5.9 / +32.2 ps      0        +5.0 / +5.4 ps       --                   --           --
 025    ECO, both levels           +4.4 / +9.0 ps       0        +5.7 / +3.7 ps       0 over the tracks    0 / not run  unchanged outlines
 026    make signoff (FAIL)        +52.4 ps             0        +6.5 ps              0 over the tracks    0            190,023 um2 die
+027    top drop, ECO abstract     +52.2 ps             0        +6.4 ps              0 over the tracks    not run      190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -52,6 +53,7 @@ Records:
 * `024-kit-update-estimate.rst`_
 * `025-kit-update-eco.rst`_
 * `026-make-signoff.rst`_
+* `027-top-drop-and-eco-abstract.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -73,3 +75,4 @@ Records:
 .. _024-kit-update-estimate.rst: 024-kit-update-estimate.rst
 .. _025-kit-update-eco.rst: 025-kit-update-eco.rst
 .. _026-make-signoff.rst: 026-make-signoff.rst
+.. _027-top-drop-and-eco-abstract.rst: 027-top-drop-and-eco-abstract.rst
