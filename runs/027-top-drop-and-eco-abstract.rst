@@ -28,7 +28,7 @@ Attempt             Landing grid                VSS drop             Setup at SS
                     straps' cut pitch, 0.34 x
                     0.08 um (two cuts across
                     a strap)
-2, commit           the same stacks at 0.078 x  1.82%, passes        -25.3 ps, fails;     ``signoff run
+2, commit           the same stacks at 0.078 x  1.82%, passes        -25.3 ps, fails;     sign-off of
 ``cd0fefa`` with    0.078 um (seven cuts        (VDD 1.61%)          +5.7 ps              ``rlc_top.toml``, slack
 the pitch changed   across a strap)                                                       and ir only
 3, commit           the slices' own M7 straps:  1.50%, passes        +52.2, +6.4 ps       the same
