@@ -15,11 +15,11 @@ The behaviour at the ports is in :doc:`interface`, and the floorplan and its
 derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
-Note that the design is not signed off. The bank's whole sign-off passes
-before and after the kit-update ECO (run 026). The top's fails on the static
-drop at the register files (2.05% on VSS against 2.0%), and its ECO on one
-LVS short at a bank's pin edge, and both stand in ``signoff/pending``
-(runs/023, 025, 026). See `What was not checked`_.
+Note that the design is not released. In run 028, from an empty build
+folder, the bank signs off before and after the kit-update ECO, and the top
+signs off before it (SIGNOFF PASS). The top's whole sign-off after the ECO
+did not end within the session, and ``signoff run --release`` has not run on
+the top's ECO configuration. See `What was not checked`_.
 
 Clocks
 ------
@@ -198,14 +198,15 @@ add. The specification gives each level its share in
 =======  ===========  ==============================  ==================
 Level    Share        Measured at sign-off            Run
 =======  ===========  ==============================  ==================
-Bank     0.5%         0.33% on VDD and VSS            runs/026, before and
-                                                      after the ECO
-Top      2.0%         2.05% on VSS, which fails;      runs/026
-                      VDD passes
+Bank     0.5%         0.33% on VDD and VSS            runs/026 and 028,
+                                                      before and after the
+                                                      ECO
+Top      2.0%         1.52% on VSS and 1.85% on VDD,  runs/028, before the
+                      both at the register files      ECO
 =======  ===========  ==============================  ==================
 
 The top's sign-off loads each bank copy with the bank's own sign-off power
-(75.0 mW, runs/013), and read 383.2 mW for the whole block (runs/021).
+(75.0 mW), and read 383.8 mW for the whole block (runs/028).
 
 The bank's supply pins are M6 pads. A pad is a single 0.032 um track between
 two reserved tracks, each net takes both free tracks of one period, and a
@@ -225,6 +226,14 @@ sources, so the top must feed them often:
   (``flow/rlc_top/post_pdn.tcl``).
 * No strap may straddle a bank's edge, where its narrow arrays break the
   same rule.
+* Over each register file slice of the landing buffer, a macro grid draws
+  the M7 straps in place of the top's: VDD at the top's two places and VSS
+  three times, 1.344 um apart (``TOP_LANDING_VDD_OFFSET`` and
+  ``TOP_LANDING_VSS_OFFSET``, strap centres from the slice's origin), joined
+  to the M8 mesh, with M4 to M7 stacks at the same 0.34 um by 0.08 um cut
+  pitch. With the top's straps alone, each slice's VSS pins crossed one
+  strap and read 2.05% of drop (run 026); with these, 1.50% (runs 027,
+  028).
 
 The bank abstract cuts each pad pin into pieces 2.688 um long, whose ends
 lie 1.112 um past a multiple of that pitch from the bank's west edge, so
@@ -426,23 +435,30 @@ target at another build, such as the frozen one, without editing it:
 
 The ECO changes the bank, so its views are written again from the ECO's
 database (``make bank-eco-views``), and the top's ECO is built on copies of
-them. Each ECO layout has a sign-off run of its own for its parasitics
+them. The bank's ECO reroutes some of its own wires near its pins, so its
+abstract changes at the pin edge; the top's ECO routes against that abstract
+(``flow/eco/abstract_update.tcl``) and routes again each top wire within 0.2
+um of a changed shape (run 027). If you take a later bank ECO, route the
+top against its new abstract in the same way.
+
+Each ECO layout has a sign-off run of its own for its parasitics
 (``signoff/rlc_bank_eco.toml``, ``signoff/rlc_top_eco.toml``), which ``make
 signoff`` runs.
 
 What was not checked
 --------------------
 
-* The top's whole sign-off fails on the static drop at the register files
-  (2.05% on VSS). Its timing audit (clocks, sdc, constrained, exceptions)
-  ran out of time in run 026 beside other runs, and its ``levels`` check did
-  not find the bank's run, so these were not judged on this layout. Its
-  DRC, LVS, routing and slack pass.
-* The top's ECO fails LVS on one short at a bank's pin edge, and its drop,
-  routing, DRC, clocks and mutants were not judged (run 026).
-* ``signoff run --release`` passes on the bank's ECO configuration and has
-  not run on the top's, and ``make handoff`` has not been run on the ECO
-  build.
+* The top's whole sign-off after the ECO did not end within the session
+  of run 028. Its slack, drop, routing, LVS and frozen table passed; its
+  timing audit (clocks, sdc, constrained, exceptions) ran out of time
+  beside other runs, and its DRC deck, mutants and ``levels`` had not
+  ended.
+* ``signoff run --release`` passes on the bank's ECO configuration (run
+  026's layout, which run 028 rebuilt to the same figures) and has not run
+  on the top's.
+* ``make handoff`` was run on run 028's build, whose working tree held
+  the pictures of ``make pictures`` not yet committed (the manifest's commit
+  reads ``-dirty``).
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
 * The kit has one set of extraction rules, so the parasitics of SS, TT and
@@ -455,8 +471,8 @@ What was not checked
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
-  ``make signoff`` ran from an empty build folder once and did not end
-  (run 026).
+  ``make signoff`` ran from an empty build folder in run 028, with its last
+  steps run by hand (see the README).
 * The drop along a bank pad between a bank strap and the nearest top strap
   is estimated at 0.1% and is in neither level's analysis
   (``doc/design_review.rst``, R14).

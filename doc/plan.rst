@@ -254,24 +254,28 @@ The first synthesis of the top (run 001) counted 47,010 cells of its own logic,
 151,000 logic cells, without buffers, clock cells, fill, taps and decaps. The
 top's synthesized logic stays under its bar of 48,000 (1.5 x 32,000).
 
-The placed design of run 023 counts as follows (``scripts/design_cells.py`` on
-both final DEFs). Logic holds every standard cell but buffers (``BUF*``, the
-``HB*`` delay cells) and clock cells (clock gates and the tree's buffers).
-Fill, tap and decap cells are not counted.
+The placed design of run 028 (commit ``bc3c802``) counts as follows
+(``scripts/design_cells.py`` on both final DEFs before the ECO). Logic holds
+every standard cell but buffers (``BUF*``, the ``HB*`` delay cells) and
+clock cells (clock gates and the tree's buffers). Fill, tap and decap cells
+are not counted.
 
 =====================  ========  ==========  ========  =========
 Cells                  One bank  Four banks  Top       Design
 =====================  ========  ==========  ========  =========
-Logic                  25,726    102,904     44,670    147,574
-Buffers                6,966     27,864      46,700    74,564
-Clock cells            522       2,088       1,319     3,407
-Placed standard cells  33,214    132,856     92,689    225,545
+Logic                  25,726    102,904     44,680    147,584
+Buffers                6,966     27,864      46,246    74,110
+Clock cells            522       2,088       1,603     3,691
+Placed standard cells  33,214    132,856     92,529    225,385
 =====================  ========  ==========  ========  =========
 
-The logic is within 3% of the corrected plan. Of the top's buffers, 17,926
-repair slew on long wires, 17,898 pad hold (9,683 of them after the clock tree,
-most on the shift paths between neighbouring scan flops), 8,014 come from setup
-repair, 1,652 buffer the ports and 1,024 tap the fill bus.
+After the ECO the bank holds 20 more buffers (225,465 in the design). The
+logic is within 3% of the corrected plan. Of the top's buffers in run 023
+(46,700, on the top before the register files' straps of run 027), 17,926
+repaired slew on long wires, 17,898 padded hold (9,683 of them after the
+clock tree, most on the shift paths between neighbouring scan flops), 8,014
+came from setup repair, 1,652 buffered the ports and 1,024 tapped the fill
+bus; run 028's were not broken down.
 
 Memories
 --------

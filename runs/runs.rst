@@ -29,6 +29,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 025    ECO, both levels           +4.4 / +9.0 ps       0        +5.7 / +3.7 ps       0 over the tracks    0 / not run  unchanged outlines
 026    make signoff (FAIL)        +52.4 ps             0        +6.5 ps              0 over the tracks    0            190,023 um2 die
 027    top drop, ECO abstract     +52.2 ps             0        +6.4 ps              0 over the tracks    not run      190,023 um2 die
+028    make signoff (top PASS)    +6.1 / +52.2 ps      0        +5.5 / +6.4 ps       0 over the tracks    0 / 0        190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -54,6 +55,7 @@ Records:
 * `025-kit-update-eco.rst`_
 * `026-make-signoff.rst`_
 * `027-top-drop-and-eco-abstract.rst`_
+* `028-make-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -76,3 +78,4 @@ Records:
 .. _025-kit-update-eco.rst: 025-kit-update-eco.rst
 .. _026-make-signoff.rst: 026-make-signoff.rst
 .. _027-top-drop-and-eco-abstract.rst: 027-top-drop-and-eco-abstract.rst
+.. _028-make-signoff.rst: 028-make-signoff.rst

@@ -42,16 +42,18 @@ rlc_top,bench_hit_latency_cycles,9
 rlc_top,bench_hit_lines_per_kcycle,1948
 rlc_top,bench_mixed_fill_installs_per_kcycle,843
 rlc_top,bench_mixed_hit_lines_per_kcycle,866
-rlc_top,cell_area_um2,14247.2
+rlc_top,bench_one_bank_acknowledge_cycles,16
+rlc_top,bench_one_bank_request_credit_cycles,64
+rlc_top,cell_area_um2,14399
 rlc_top,core_area_um2,52966.7
 rlc_top,die_area_um2,190023
 rlc_top,excepted_endpoints,500
 rlc_top,exceptions,14
-rlc_top,hold_slack_ns,0.005406
+rlc_top,hold_slack_ns,0.00639
 rlc_top,max_delays_ns,1
 rlc_top,period_ns,1
-rlc_top,power_mw,383.175
-rlc_top,setup_slack_ns,0.042732
+rlc_top,power_mw,383.816
+rlc_top,setup_slack_ns,0.052232
 rlc_top,synth_cells,44324
 rlc_top,timed_endpoints,93916
-rlc_top,wire_length_um,1.56076e+06
+rlc_top,wire_length_um,1.57337e+06
