@@ -59,19 +59,24 @@ signoff:
 signoff-checks: $(addprefix check-,$(SIGNOFF_KEYS))
 
 # Whole sign-off runs, two at a time
-# Each top waits for its bank's run, whose verdict on the same GDS its levels check reads. Run 026 started the
-# top beside the bank and failed levels, and the top's timing audit ran out of time beside a second top.
+# Each top waits for its bank's run, whose verdict on the same GDS its levels check reads (run 026 started the
+# top beside the bank and failed levels). The two tops then run side by side: their configurations triple every
+# time-out (patience), since the timing audit ran out of its hour beside a second top in runs 026 and 028.
 SIGNOFF_STREAMS ?= 2
 signoff-run-rlc_top: signoff-run-rlc_bank
-signoff-run-rlc_top_eco: signoff-run-rlc_bank_eco signoff-run-rlc_top
+signoff-run-rlc_top_eco: signoff-run-rlc_bank_eco
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RECORD ?=
+# The post-ECO configurations are the released ones: they run with the release bars, under which nothing may be
+# open (SIGNOFF_RELEASE= leaves the bars out while work is open)
+SIGNOFF_RELEASE ?= --release
+SIGNOFF_RELEASED = rlc_bank_eco rlc_top_eco
 SIGNOFF_ORDER = rlc_bank rlc_bank_eco rlc_top rlc_top_eco
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 $(addprefix signoff-run-,$(SIGNOFF_ORDER)): signoff-run-%:
 	@mkdir -p build/signoff
 	@echo "signoff: $* started $$(date +%H:%M)"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(if $(filter $*,$(SIGNOFF_RELEASED)),$(SIGNOFF_RELEASE)) > build/signoff/$*.log 2>&1; \
 	    status=$$?; tail -1 build/signoff/$*.log; echo "signoff: $* ended $$(date +%H:%M), exit $$status"
 
 # Flat timing at one corner and mode

@@ -1,6 +1,9 @@
 # Remote-line cache endpoint top
 include = ["signoff/rlc_top.limits.toml", "signoff/rlc_top_bumps.toml"]
 design = "designs/rlc_top.json"
+# Every tool's time-out tripled: the timing audit of the top ran out of its hour beside the other top's run
+# (runs 026 and 028), and make signoff runs both tops side by side
+patience = 3
 
 # The bank's abstract and timing views, written by the top's flow from the bank's latest database
 [vars]
