@@ -68,15 +68,17 @@ signoff-run-rlc_top_eco: signoff-run-rlc_bank_eco
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RECORD ?=
 # The post-ECO configurations are the released ones: they run with the release bars, under which nothing may be
-# open (SIGNOFF_RELEASE= leaves the bars out while work is open)
+# open and the figures must match runs/signoff.csv (SIGNOFF_RELEASE= leaves the bars out while work is open). A
+# release can't record, so a run with SIGNOFF_RECORD set leaves the bars out (run 029).
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_RELEASED = rlc_bank_eco rlc_top_eco
+signoff_bars = $(if $(SIGNOFF_RECORD),,$(if $(filter $(1),$(SIGNOFF_RELEASED)),$(SIGNOFF_RELEASE)))
 SIGNOFF_ORDER = rlc_bank rlc_bank_eco rlc_top rlc_top_eco
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 $(addprefix signoff-run-,$(SIGNOFF_ORDER)): signoff-run-%:
 	@mkdir -p build/signoff
 	@echo "signoff: $* started $$(date +%H:%M)"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(if $(filter $*,$(SIGNOFF_RELEASED)),$(SIGNOFF_RELEASE)) > build/signoff/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(call signoff_bars,$*) > build/signoff/$*.log 2>&1; \
 	    status=$$?; tail -1 build/signoff/$*.log; echo "signoff: $* ended $$(date +%H:%M), exit $$status"
 
 # Flat timing at one corner and mode
