@@ -57,3 +57,23 @@ rlc_top,setup_slack_ns,0.052232
 rlc_top,synth_cells,44324
 rlc_top,timed_endpoints,93916
 rlc_top,wire_length_um,1.57337e+06
+rlc_top_eco,bench_fill_installs_per_kcycle,1000
+rlc_top_eco,bench_hit_latency_cycles,9
+rlc_top_eco,bench_hit_lines_per_kcycle,1948
+rlc_top_eco,bench_mixed_fill_installs_per_kcycle,843
+rlc_top_eco,bench_mixed_hit_lines_per_kcycle,866
+rlc_top_eco,bench_one_bank_acknowledge_cycles,16
+rlc_top_eco,bench_one_bank_request_credit_cycles,64
+rlc_top_eco,cell_area_um2,14468
+rlc_top_eco,core_area_um2,52966.7
+rlc_top_eco,die_area_um2,190023
+rlc_top_eco,excepted_endpoints,500
+rlc_top_eco,exceptions,14
+rlc_top_eco,hold_slack_ns,0.005576
+rlc_top_eco,max_delays_ns,1
+rlc_top_eco,period_ns,1
+rlc_top_eco,power_mw,385.561
+rlc_top_eco,setup_slack_ns,0.018623
+rlc_top_eco,synth_cells,44324
+rlc_top_eco,timed_endpoints,93916
+rlc_top_eco,wire_length_um,1.57488e+06
