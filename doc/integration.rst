@@ -430,7 +430,8 @@ target at another build, such as the frozen one, without editing it:
      - the sign-off configuration named in the manifest's SPEF lines
    * - ``HANDOFF_ECO_SCRIPTS``
      - ``scripts/kit_update.py``, ``flow/kit.mk``, ``flow/eco.mk``,
-       ``flow/eco/eco_round.tcl``
+       ``flow/eco/eco_round.tcl``, ``flow/eco/abstract_update.tcl``,
+       ``flow/eco/clock_sinks.tcl``
      - files copied into ``eco/``
 
 The ECO changes the bank, so its views are written again from the ECO's
@@ -440,6 +441,15 @@ abstract changes at the pin edge; the top's ECO routes against that abstract
 (``flow/eco/abstract_update.tcl``) and routes again each top wire within 0.2
 um of a changed shape (run 027). If you take a later bank ECO, route the
 top against its new abstract in the same way.
+
+The kit update's wire capacitance took one register's clock pin at the top,
+at the far end of a 63 um leaf wire, over sign-off's 60 ps clock slew
+limit at TT (64.6 ps, run 029). A third round of the top's ECO
+(``flow/eco/clock_sinks.tcl``) moves each clock pin over 57 ps at TT, in
+the layout tool's own timing, to the nearest leaf buffer on the same
+parent net and routes both leaf nets again; it adds, moves and resizes no
+cell. If a later update raises wire capacitance again, read the clock
+slew at TT before anything else.
 
 Each ECO layout has a sign-off run of its own for its parasitics
 (``signoff/rlc_bank_eco.toml``, ``signoff/rlc_top_eco.toml``), which ``make

@@ -117,8 +117,11 @@ $(TOP_ECO_STAMPS)/func.hash: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_VIEWS)/rlc_ban
 	    $(TOP_RESULTS)/6_final.odb $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) $(ECO_KIT_FILES) $(ECO_SCRIPTS) $(TOP_SDC)
 $(TOP_ECO_STAMPS)/shift.hash: $(TOP_ECO_BUILD)/eco_1_func.odb FORCE
 	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SHIFT_HOLD_MARGIN)" scripts/stamp.sh $@ $< $(ECO_SCRIPTS) $(TOP_ECO_SHIFT_SDC)
-$(TOP_ECO_STAMPS)/final.hash: $(TOP_ECO_BUILD)/eco_2_shift.odb $(BANK_ECO_RESULTS)/6_final.gds FORCE
-	@scripts/stamp.sh $@ $(TOP_ECO_BUILD)/eco_2_shift.odb $(BANK_ECO_RESULTS)/6_final.gds $(ECO_KIT_FILES) $(TOP_CONFIG) \
+$(TOP_ECO_STAMPS)/clock.hash: $(TOP_ECO_BUILD)/eco_2_shift.odb FORCE
+	@STAMP_VALUES="$(ECO_CLOCK_SLEW_PS)" scripts/stamp.sh $@ $< flow/eco/clock_sinks.tcl flow/eco/abstract_update.tcl \
+	    $(TOP_SDC) $(ECO_KIT_FILES) $(TOP_ECO_VIEWS)/rlc_bank_typical.lib
+$(TOP_ECO_STAMPS)/final.hash: $(TOP_ECO_BUILD)/eco_3_clock.odb $(BANK_ECO_RESULTS)/6_final.gds FORCE
+	@scripts/stamp.sh $@ $(TOP_ECO_BUILD)/eco_3_clock.odb $(BANK_ECO_RESULTS)/6_final.gds $(ECO_KIT_FILES) $(TOP_CONFIG) \
 	    $(TOP_ROUTE_CONFIG) flow/rlc_top/final_layers.tcl
 
 # Round 1: the ECO bank's abstract, then swap the banned cells and repair setup and hold in functional mode
@@ -138,13 +141,31 @@ $(TOP_ECO_BUILD)/eco_2_shift.odb: $(TOP_ECO_STAMPS)/shift.hash
 	@echo "ECO round 2: rlc_top, shift mode"
 	@$(TOP_ECO_ABSTRACT) $(call eco_round,$(TOP_ECO_BUILD)/eco_1_func.odb,$@,$(TOP_ECO_SHIFT_SDC),0,hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(ECO_SHIFT_HOLD_MARGIN))
 
+# Round 3: clock sinks over the slew bound at TT
+# The kit update's wire capacitance took one register's clock pin, at the far end of its leaf net, to 64.6 ps at TT
+# against sign-off's 60 ps (run 029). Each sink over ECO_CLOCK_SLEW_PS in the layout tool's own timing at TT moves
+# to the nearest leaf buffer on the same parent net, and both leaf nets are routed again.
+ECO_CLOCK_SLEW_PS ?= 57
+$(TOP_ECO_BUILD)/eco_3_clock.odb: $(TOP_ECO_STAMPS)/clock.hash
+	@echo "ECO round 3: rlc_top, clock sinks over $(ECO_CLOCK_SLEW_PS) ps at TT"
+	@ECO_ABSTRACT=$(TOP_ECO_VIEWS)/rlc_bank.lef ECO_ABSTRACT_MASTER=rlc_bank \
+	    ECO_ABSTRACT_LIBS="typical:$(TOP_ECO_VIEWS)/rlc_bank_typical.lib" \
+	    ECO_DB_IN=$(TOP_ECO_BUILD)/eco_2_shift.odb ECO_DB_OUT=$@ ECO_SDC=$(TOP_SDC) \
+	    ECO_TYPICAL_LIBS="$(call top_eco_libs,TT,typical)" ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	    ECO_SET_RC=$(ECO_KIT_DIR)/set_rc.tcl ECO_RULES=$(ECO_KIT_DIR)/rcx_patterns.rules \
+	    ECO_SPEF=$(basename $@).spef ECO_CHANGES=$(basename $@).changes ECO_DRC_REPORT=$(basename $@)_drc.rpt \
+	    DETAILED_ROUTE_ARGS="$(call pnr_route_args,$(ECO_ROUTE_SECONDS))" \
+	    $(PNR_SCRIPT) -threads $(FLOW_THREADS) flow/eco/clock_sinks.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
+	@grep -E "^ECO|violations" $(basename $@).log | tail -8
+
 # Final report, DEF, netlist and GDS, with the ECO bank's GDS merged in
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.v: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_STAMPS)/final.hash
 	@echo "ECO final: rlc_top"
 	@mkdir -p $(TOP_ECO_RESULTS)
 	rm -f $@ $(TOP_ECO_RESULTS)/6_*
-	cp $(TOP_ECO_BUILD)/eco_2_shift.odb $(TOP_ECO_RESULTS)/5_route.odb
+	cp $(TOP_ECO_BUILD)/eco_3_clock.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	@$(TOP_ECO_ORFS) do-finish > $(TOP_ECO_BUILD)/final.log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/final.log; exit 1; }
 	@grep -E "^  Total +[0-9]" $(TOP_ECO_BUILD)/final.log | tail -1
