@@ -15,11 +15,12 @@ The behaviour at the ports is in :doc:`interface`, and the floorplan and its
 derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
-Note that the design is not released. In run 028, from an empty build
-folder, the bank signs off before and after the kit-update ECO, and the top
-signs off before it (SIGNOFF PASS). The top's whole sign-off after the ECO
-did not end within the session, and ``signoff run --release`` has not run on
-the top's ECO configuration. See `What was not checked`_.
+Note that the design is not released. In run 029, from an empty build
+folder, the bank signs off before the kit-update ECO and, with the release
+bars, after it, and the top signs off before it (SIGNOFF PASS). The top's
+release run after the ECO failed on one register's clock slew at TT (64.6
+ps against 60 ps), which a third ECO round fixes (run 030); the whole
+sign-off of that layout has not run. See `What was not checked`_.
 
 Clocks
 ------
@@ -458,17 +459,17 @@ signoff`` runs.
 What was not checked
 --------------------
 
-* The top's whole sign-off after the ECO did not end within the session
-  of run 028. Its slack, drop, routing, LVS and frozen table passed; its
-  timing audit (clocks, sdc, constrained, exceptions) ran out of time
-  beside other runs, and its DRC deck, mutants and ``levels`` had not
-  ended.
+* The top's release run after the ECO (run 029) failed ``clocks`` on one
+  register's clock slew at TT. Its other 30 checks passed, DRC and ``levels`` among them. The third ECO round that fixes it
+  (run 030) was judged only by the checks it touches (clocks, slack, frozen,
+  LVS, routing); the whole sign-off of that layout, and its release run,
+  have not run.
 * ``signoff run --release`` passes on the bank's ECO configuration (run
-  026's layout, which run 028 rebuilt to the same figures) and has not run
-  on the top's.
-* ``make handoff`` was run on run 028's build, whose working tree held
-  the pictures of ``make pictures`` not yet committed (the manifest's commit
-  reads ``-dirty``).
+  029).
+* ``make handoff`` was run on run 030's build at the clean commit
+  ``8338fe2``, after the third ECO round, with the top's parasitics from
+  run 030's sign-off run of the checks that the round touches
+  (``HANDOFF_TOP_SPEF_DIR=build/signoff/rlc_top_eco_clock/parasitics``).
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
 * The kit has one set of extraction rules, so the parasitics of SS, TT and

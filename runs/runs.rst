@@ -30,6 +30,8 @@ Run    Stage reached              WNS                  TNS      Hold            
 026    make signoff (FAIL)        +52.4 ps             0        +6.5 ps              0 over the tracks    0            190,023 um2 die
 027    top drop, ECO abstract     +52.2 ps             0        +6.4 ps              0 over the tracks    not run      190,023 um2 die
 028    make signoff (top PASS)    +6.1 / +52.2 ps      0        +5.5 / +6.4 ps       0 over the tracks    0 / 0        190,023 um2 die
+029    release runs (ECO FAIL)    +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
+030    top ECO clock sinks        +18.6 ps             0        +5.6 ps              0 over the tracks    not run      unchanged outline
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -56,6 +58,8 @@ Records:
 * `026-make-signoff.rst`_
 * `027-top-drop-and-eco-abstract.rst`_
 * `028-make-signoff.rst`_
+* `029-release-runs.rst`_
+* `030-top-eco-clock-sinks.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -79,3 +83,5 @@ Records:
 .. _026-make-signoff.rst: 026-make-signoff.rst
 .. _027-top-drop-and-eco-abstract.rst: 027-top-drop-and-eco-abstract.rst
 .. _028-make-signoff.rst: 028-make-signoff.rst
+.. _029-release-runs.rst: 029-release-runs.rst
+.. _030-top-eco-clock-sinks.rst: 030-top-eco-clock-sinks.rst
