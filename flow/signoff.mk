@@ -6,7 +6,8 @@ CHECK_JOBS ?= 4
 CHECK_VERDICTS ?= $(CHECK_BUILD)/verdicts
 RUN_CHECK = scripts/checks/run_check.sh $(CHECK_VERDICTS)
 CHECK_PNR = $(PNR_SCRIPT) -threads $(CHECK_THREADS)
-SIGNOFF_THREADS ?= $(FLOW_THREADS)
+# Two runs side by side at seven cores each leave one of the 15 for the rest
+SIGNOFF_THREADS ?= 7
 BANK_SIGNOFF = build/signoff/rlc_bank
 TOP_SIGNOFF = build/signoff/rlc_top
 
@@ -35,7 +36,7 @@ TOP_ECO_SIGNOFF = build/signoff/rlc_top_eco
 FLAT_BANK_KEYS = flat_bank_ss_func flat_bank_ff_func flat_bank_ss_shift flat_bank_ff_shift
 
 # Seen-to-fail cases
-SIGNOFF_CHECK_CASES = check_runner_summary check_flat_timing_slack check_flat_timing_parasitics check_slvt_share_swap \
+SIGNOFF_CHECK_CASES = signoff_memory_gate check_runner_summary check_flat_timing_slack check_flat_timing_parasitics check_slvt_share_swap \
     check_bank_outline check_pin_sides_bank_moved check_routing_layers_bank_m7 check_reserved_bank_probe \
     check_flat_timing_top_tight check_slvt_share_top_swap check_pin_sides_top_moved check_channel_width_wider \
     check_routing_layers_top_m8 check_reserved_top_probe check_bank_clock_shifted
@@ -60,9 +61,11 @@ signoff-checks: $(addprefix check-,$(SIGNOFF_KEYS))
 
 # Whole sign-off runs, two at a time
 # Each top waits for its bank's run, whose verdict on the same GDS its levels check reads (run 026 started the
-# top beside the bank and failed levels). The two tops then run side by side: their configurations triple every
-# time-out (patience), since the timing audit ran out of its hour beside a second top in runs 026 and 028.
+# top beside the bank and failed levels), and for the memory gate below. The two tops then overlap: their
+# configurations triple every time-out (patience), since the timing audit ran out of its hour beside a second top
+# in runs 026 and 028.
 SIGNOFF_STREAMS ?= 2
+# So 'make signoff-run-rlc_top_eco' alone runs the bank ECO's run again first, which empties its folder.
 signoff-run-rlc_top: signoff-run-rlc_bank
 signoff-run-rlc_top_eco: signoff-run-rlc_bank_eco
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures
@@ -74,9 +77,26 @@ SIGNOFF_RELEASE ?= --release
 SIGNOFF_RELEASED = rlc_bank_eco rlc_top_eco
 signoff_bars = $(if $(SIGNOFF_RECORD),,$(if $(filter $(1),$(SIGNOFF_RELEASED)),$(SIGNOFF_RELEASE)))
 SIGNOFF_ORDER = rlc_bank rlc_bank_eco rlc_top rlc_top_eco
+# Memory gate of the tops' runs
+# In its first 50 minutes a top's run holds 10 to 23 GB in the sign-off command and up to seven timing sessions of
+# 2 to 3 GB beside it (up to about 30 GB); then about 17 GB with its timing audits and 13 GB in its DRC windows
+# alone, where the second top's start left 6 GB free at the least (run 031). The two tops,
+# started together on this 47 GB machine, ran it out of memory 16 minutes in, and the top ECO's run was killed
+# (run 031). So each top's run waits, one at a time, until SIGNOFF_TOP_GAP minutes have passed since the other
+# top's run started and SIGNOFF_TOP_FREE_GB have then stayed available for SIGNOFF_TOP_SETTLE minutes, which holds
+# the second top back until the first has left its timing sessions behind (scripts/wait_memory.sh, tested by
+# tests/cases/signoff_memory_gate.sh). 33 GB were free with the first top in its DRC windows alone, and 32 GB with
+# one of its audits left. The gate fails after eight hours.
+SIGNOFF_TOP_FREE_GB ?= 33
+SIGNOFF_TOP_GAP ?= 20
+SIGNOFF_TOP_SETTLE ?= 5
+SIGNOFF_GATED = rlc_top rlc_top_eco
+signoff_gate = $(if $(filter $(1),$(SIGNOFF_GATED)),scripts/wait_memory.sh build/signoff/.memory_gate \
+    $(SIGNOFF_TOP_FREE_GB) $(SIGNOFF_TOP_GAP) $(SIGNOFF_TOP_SETTLE),true)
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_ORDER))
 $(addprefix signoff-run-,$(SIGNOFF_ORDER)): signoff-run-%:
 	@mkdir -p build/signoff
+	@$(call signoff_gate,$*)
 	@echo "signoff: $* started $$(date +%H:%M)"
 	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(call signoff_bars,$*) > build/signoff/$*.log 2>&1; \
 	    status=$$?; tail -1 build/signoff/$*.log; echo "signoff: $* ended $$(date +%H:%M), exit $$status"
