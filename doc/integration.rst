@@ -15,12 +15,12 @@ The behaviour at the ports is in :doc:`interface`, and the floorplan and its
 derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
-Note that the design is not released. In run 029, from an empty build
-folder, the bank signs off before the kit-update ECO and, with the release
-bars, after it, and the top signs off before it (SIGNOFF PASS). The top's
-release run after the ECO failed on one register's clock slew at TT (64.6
-ps against 60 ps), which a third ECO round fixes (run 030); the whole
-sign-off of that layout has not run. See `What was not checked`_.
+Note that the design is not yet released, though every level is signed
+off. On run 031's build, made by ``make signoff`` from an empty build
+folder, the bank and the top sign off before the kit-update ECO and, with
+the release bars, after it (SIGNOFF PASS), and the project's own checks
+pass; but the post-ECO runs of that build were repeated by hand after an
+out-of-memory kill, so ``make signoff`` did not end in one go. See `What was not checked`_.
 
 Clocks
 ------
@@ -459,17 +459,12 @@ signoff`` runs.
 What was not checked
 --------------------
 
-* The top's release run after the ECO (run 029) failed ``clocks`` on one
-  register's clock slew at TT. Its other 30 checks passed, DRC and ``levels`` among them. The third ECO round that fixes it
-  (run 030) was judged only by the checks it touches (clocks, slack, frozen,
-  LVS, routing); the whole sign-off of that layout, and its release run,
-  have not run.
-* ``signoff run --release`` passes on the bank's ECO configuration (run
-  029).
-* ``make handoff`` was run on run 030's build at the clean commit
-  ``8338fe2``, after the third ECO round, with the top's parasitics from
-  run 030's sign-off run of the checks that the round touches
-  (``HANDOFF_TOP_SPEF_DIR=build/signoff/rlc_top_eco_clock/parasitics``).
+* Run 031's post-ECO sign-off runs, both passing with the release bars,
+  were run by hand in the build that ``make signoff`` made, after its own
+  run of the top ECO was killed out of memory; release 1.0 waits for a
+  ``make signoff`` that ends in one go (runs/031).
+* ``make handoff`` was run on run 031's build at the clean commit
+  ``3b66a16``.
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
 * The kit has one set of extraction rules, so the parasitics of SS, TT and
@@ -482,8 +477,8 @@ What was not checked
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
-  ``make signoff`` ran from an empty build folder in run 028, with its last
-  steps run by hand (see the README).
+  ``make signoff`` ran from an empty build folder in run 031, with its
+  post-ECO runs repeated by hand (see the README).
 * The drop along a bank pad between a bank strap and the nearest top strap
   is estimated at 0.1% and is in neither level's analysis
   (``doc/design_review.rst``, R14).

@@ -32,6 +32,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 028    make signoff (top PASS)    +6.1 / +52.2 ps      0        +5.5 / +6.4 ps       0 over the tracks    0 / 0        190,023 um2 die
 029    release runs (ECO FAIL)    +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 030    top ECO clock sinks        +18.6 ps             0        +5.6 ps              0 over the tracks    not run      unchanged outline
+031    four PASS, two by hand     +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -60,6 +61,7 @@ Records:
 * `028-make-signoff.rst`_
 * `029-release-runs.rst`_
 * `030-top-eco-clock-sinks.rst`_
+* `031-make-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -85,3 +87,4 @@ Records:
 .. _028-make-signoff.rst: 028-make-signoff.rst
 .. _029-release-runs.rst: 029-release-runs.rst
 .. _030-top-eco-clock-sinks.rst: 030-top-eco-clock-sinks.rst
+.. _031-make-signoff.rst: 031-make-signoff.rst
