@@ -106,7 +106,7 @@ sign-off command had grown to 23 GB.
 available) and about 13 GB in its DRC windows alone (32 to 34 GB available).
 Two tops in their first half hour need more than the machine has.
 
-Commit ``d0e4570`` therefore adds a memory gate to ``flow/signoff.mk``
+Commit ``54b9fe0`` therefore adds a memory gate to ``flow/signoff.mk``
 (``scripts/wait_memory.sh``): each top's run waits, one at a time, until 20
 minutes have passed since the other top's run started and 33 GB have then
 stayed available for 5 minutes. In this run's timeline that starts the
