@@ -85,9 +85,11 @@ SIGNOFF_ORDER = rlc_bank rlc_bank_eco rlc_top rlc_top_eco
 # (run 031). So each top's run waits, one at a time, until SIGNOFF_TOP_GAP minutes have passed since the other
 # top's run started and SIGNOFF_TOP_FREE_GB have then stayed available for SIGNOFF_TOP_SETTLE minutes, which holds
 # the second top back until the first has left its timing sessions behind (scripts/wait_memory.sh, tested by
-# tests/cases/signoff_memory_gate.sh). 33 GB were free with the first top in its DRC windows alone, and 32 GB with
-# one of its audits left. The gate fails after eight hours.
-SIGNOFF_TOP_FREE_GB ?= 33
+# tests/cases/signoff_memory_gate.sh). With a top in its DRC windows alone, 32 GB stayed free under the top ECO's run
+# (its sign-off command at 12.1 GB) and 34 GB under rlc_top's (10.0 GB); 32 GB were free with rlc_top's last audit
+# left (run 031). A gate at 33 GB would hold the second top until the first had ended whenever the top ECO's run
+# went first, so the gate asks for 32. The gate fails after eight hours.
+SIGNOFF_TOP_FREE_GB ?= 32
 SIGNOFF_TOP_GAP ?= 20
 SIGNOFF_TOP_SETTLE ?= 5
 SIGNOFF_GATED = rlc_top rlc_top_eco
