@@ -15,12 +15,11 @@ The behaviour at the ports is in :doc:`interface`, and the floorplan and its
 derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
-Note that the design is not yet released, though every level is signed
-off. On run 031's build, made by ``make signoff`` from an empty build
-folder, the bank and the top sign off before the kit-update ECO and, with
-the release bars, after it (SIGNOFF PASS), and the project's own checks
-pass; but the post-ECO runs of that build were repeated by hand after an
-out-of-memory kill, so ``make signoff`` did not end in one go. See `What was not checked`_.
+This guide describes release 1.0, commit ``d31166e``. At that commit
+``make signoff`` ran in one go from an empty build folder (run 032): the
+bank and the top sign off before the kit-update ECO and, with the release
+bars, after it (SIGNOFF PASS), and the project's own checks pass. See `What
+was not checked`_.
 
 Clocks
 ------
@@ -459,12 +458,9 @@ signoff`` runs.
 What was not checked
 --------------------
 
-* Run 031's post-ECO sign-off runs, both passing with the release bars,
-  were run by hand in the build that ``make signoff`` made, after its own
-  run of the top ECO was killed out of memory; release 1.0 waits for a
-  ``make signoff`` that ends in one go (runs/031).
-* ``make handoff`` was run on run 031's build at the clean commit
-  ``3b66a16``.
+* The hand-off of release 1.0 is ``make handoff`` on run 032's build at
+  commit ``d31166e``. It ran once the top ECO's sign-off run had passed,
+  while ``rlc_top``'s run, whose files it does not read, went on.
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
 * The kit has one set of extraction rules, so the parasitics of SS, TT and
@@ -477,8 +473,7 @@ What was not checked
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
-  ``make signoff`` ran from an empty build folder in run 031, with its
-  post-ECO runs repeated by hand (see the README).
+  ``make signoff`` runs those checks, and ran them in run 032.
 * The drop along a bank pad between a bank strap and the nearest top strap
   is estimated at 0.1% and is in neither level's analysis
   (``doc/design_review.rst``, R14).

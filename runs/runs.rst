@@ -33,6 +33,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 029    release runs (ECO FAIL)    +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 030    top ECO clock sinks        +18.6 ps             0        +5.6 ps              0 over the tracks    not run      unchanged outline
 031    four PASS, two by hand     +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
+032    release 1.0, one go        +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -62,6 +63,7 @@ Records:
 * `029-release-runs.rst`_
 * `030-top-eco-clock-sinks.rst`_
 * `031-make-signoff.rst`_
+* `032-release-run.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -88,3 +90,4 @@ Records:
 .. _029-release-runs.rst: 029-release-runs.rst
 .. _030-top-eco-clock-sinks.rst: 030-top-eco-clock-sinks.rst
 .. _031-make-signoff.rst: 031-make-signoff.rst
+.. _032-release-run.rst: 032-release-run.rst
