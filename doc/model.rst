@@ -35,15 +35,14 @@ at the end if any fault was not caught.
 Results
 ~~~~~~~
 
-These figures come from a ``make -C model`` run of the committed models, on
-the project's machine with 2 threads while other jobs loaded it. An earlier
-run on a quieter machine took 14 s and 72 s for the same state counts.
+These figures come from one ``make model`` run of these models, with 2 threads
+on the project's machine.
 
 ==========  =========  ========  ========
 Model       States     Time      Result
 ==========  =========  ========  ========
-messages    325,014    21 s      no error
-pipeline    1,453,026  110 s     no error
+messages    325,014    19 s      no error
+pipeline    1,633,806  96 s      no error
 ==========  =========  ========  ========
 
 Message model
@@ -129,7 +128,7 @@ Target store rows              2              128
 Fill line registers            2              4
 Request buffer and credits     2              8
 Invalidation buffer, credits   1              4
-Response credits               2              6
+Response credits               2              9
 Miss credits                   1              2
 =============================  =============  ======================
 
@@ -150,11 +149,16 @@ The stages follow :doc:`plan` "Pipeline":
   every entry as registered at the start of the cycle, so an entry that D
   frees in the same cycle still matches, as in the bank. It hits (data read,
   pseudo-LRU touch), merges onto a live entry that is neither marked nor
-  installed (a target row is written), or allocates (first invalid way else
-  the pseudo-LRU way, partner tag, miss). An allocation
-  in C takes the tag word of an install in T. An invalidation clears the valid
-  bit, marks every matching entry and is acknowledged. An install writes its
-  data, and an answer reads its target.
+  installed (a target row is written), or allocates (victim way, partner tag,
+  miss). An allocation in C takes the tag word of an install in T. An
+  invalidation clears the valid bit, marks every matching entry and is
+  acknowledged. An install writes its data, and an answer reads its target.
+* A way is reserved while a live entry that is neither marked nor installed
+  has it as victim. The way of an install in T counts as valid, even when the
+  install is cancelled. An allocation takes the first way that is neither
+  valid nor reserved. Otherwise it takes the pseudo-LRU way, or the other way
+  when only the pseudo-LRU way is reserved. With both ways reserved it takes
+  the pseudo-LRU way.
 * At D the response leaves from the data SRAM or the fill line register. The
   last answer of an entry frees it and its fill line register.
 * An answer that reads the target store blocks the next answer of its entry
@@ -189,6 +193,11 @@ A marked fill answers its targets      Deadlock freedom, below.
 Partner tags                           For every valid way, the tag SRAM holds the
                                        line that the way holds.
 One way a line                         No line is valid in two ways.
+Victim ways                            No two live entries that are neither marked
+                                       nor installed have the same victim way. The
+                                       bank shares a way only when every way of the
+                                       set is reserved, which takes more pending
+                                       fills than the model's two entries.
 Reservations never overbook            The credits outstanding never exceed the free
                                        entries or the free target rows, and every
                                        allocation and merge finds one.
@@ -245,96 +254,77 @@ No counterexample against the plan's pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline model finds no error at the sizes above, with the decisions listed
-below. Every planted fault is caught, so the checks do fail when a rule of the
-plan is broken.
+below. Every planted fault except fault 4 is caught, so the checks do fail when
+one of those rules of the plan is broken.
 
-The match in C sees an entry that D frees
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Planted fault 4 is out of reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Planted fault 4 (a lookup merges onto an installed entry) was not caught by
-earlier revisions of the pipeline model, which matched a lookup in C against
-the entries after D had freed one in the same cycle. The bank's match reads
-the live bits as registered, so it still sees an entry whose last answer is
-in D. With the match taken from the registered entries, the model catches
-fault 4 at its sizes above. The counterexample, with lines A and B that both
-take way 0 as victim:
+Planted fault 4 lets a lookup merge onto an installed entry. It can show only
+if a lookup misses the tags while an installed, unmarked entry of its line is
+still live, so the line must have left the tags during the entry's answers. An
+invalidation marks the entry, and two pending fills never share a way, so the
+line can only be evicted by the install of a miss allocated after its own
+install. In the model that needs a third line, and a third entry because the
+new read of the line needs a request credit while both entries are live. It
+also needs a crossbar that holds response credits, because answers issue ahead
+of lookups. The fault run visits exactly the states of the run without a
+fault, so at these sizes the faulty rule is never used. A trial of an earlier
+revision with three entries gave no verdict in 300 s at over 5.6 million
+states, so the sizes are not raised for this fault. The rule is left to the
+testbench ("Merge after install" below) and to the assertion in
+``rlc_bank_pending_fills`` that a merge never joins an installed entry or one
+whose answer is in C or D.
 
-#. Entry 1 (line A, one target) and entry 0 (line B, two targets) are
-   pending. A is installed, and B is installed in the next cycle, which evicts
-   A.
-#. Entry 0 answers its two targets, which takes both response credits, while
-   entry 1 waits. Entry 0 is freed, and a request credit is granted.
-#. Entry 1 issues its only answer, and the request for A reaches the input
-   register in the next cycle and issues as a lookup.
-#. The lookup misses the tags in C while entry 1's answer is in D. Entry 1 is
-   still live, installed and answered, so the faulty rule merges onto it, and
-   the check that no merge joins an entry whose answers have begun fails.
-
-The earlier explanation, that such a merge needs three entries, was wrong.
-The lookup can issue only in a cycle in which the evicted entry issues no
-answer. Without the registered match the entry must also outlive the lookup's
-cycle in C, so it must be blocked after a row answer with a row left. Its two
-rows and the lookup's reservation take three target rows. These trial runs were made with the earlier match, with 2
-threads on a machine that other jobs were loading:
-
-========================================================  =====  ====================================
-Trial                                                     Fault  Result
-========================================================  =====  ====================================
-Three entries                                             none   no verdict in 300 s, over 5.6
-                                                                 million states
-Three entries, one request buffer slot                    4      no verdict in 300 s
-Three entries, one request buffer slot, one target row    4      no verdict in 300 s
-Three target rows                                         4      caught in 31 s at 887,859 states
-Three target rows                                         none   no error, 2,639,602 states in 192 s
-Three target rows, one request buffer slot                none   no error, 2,635,666 states in 186 s
-Three target rows                                         9      stopped after 468 s without a
-                                                                 verdict, in the liveness check
-                                                                 with 1,245,391 states open
-========================================================  =====  ====================================
-
-No size was cut for fault 4, so the pipeline model leaves out no more than
-before. With the registered match, planted fault 8 (a merge onto a marked
-entry) also first fails on the merge onto an entry whose answers have begun,
-a marked entry's last answer being in D, before a stale response is returned.
+The lookup in C matches every entry as registered at the start of the cycle,
+as the bank does, so an entry whose last answer is in D still matches. Planted
+fault 8 (a merge onto a marked entry) uses this, and first fails on the merge
+onto an entry whose answers have begun, a marked entry's last answer being in
+D, before a stale response is returned.
 
 Planted faults
 --------------
 
-These figures come from a ``make -C model faults`` run of the committed
-models, in the same conditions as the results above. The state count of a
-failing run varies slightly between runs, because the two threads share the
-search. Fault 9 took 291 s here against 172 s on a quieter machine, close to
-the limit of 300 s, because its liveness check makes many passes over the
-states that cannot finish.
+These figures come from one ``make -C model faults`` run of these models, with
+2 threads on the project's machine. The state count of a failing run varies
+between runs, because the two threads share the search. Fault 9 took 199 s
+here and 291 s in a run of an earlier revision on a loaded machine, which is
+close to the limit of 300 s. Its liveness check makes many passes over the
+states that cannot finish. Fault 4 is not caught, so the ``faults`` target
+fails (see "Planted fault 4 is out of reach").
 
 =========  =====  ===================================================  ===================================================  =========  =====
-messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       3,517      0 s
-                  link                                                 fill in flight
-messages   2      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                36         0 s
-messages   3      a lookup merges onto a marked fill                   a response returns a version removed before the      39,357     2 s
+Model      Fault  Planted fault                                        Caught by                                            States     Time
+=========  =====  ===================================================  ===================================================  =========  =====
+messages   1      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a fill  10,101     0 s
+                  link                                                 in flight
+messages   2      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                37         0 s
+messages   3      a lookup merges onto a marked fill                   a response returns a version removed before the      33,265     1 s
                                                                        request
-messages   4      a marked fill is installed                           the same                                             33,317     1 s
-messages   5      a marked fill answers none of its merged reads       deadlock                                             318,128    11 s
-messages   6      the endpoint takes invalidations in any order        acknowledges out of order                            416        1 s
-messages   7      the home keeps waiting for invalidations that a      acknowledges out of order                            1,364      0 s
+messages   4      a marked fill is installed                           the same                                             38,423     1 s
+messages   5      a marked fill answers none of its merged reads       deadlock                                             267,250    8 s
+messages   6      the endpoint takes invalidations in any order        acknowledges out of order                            324        0 s
+messages   7      the home keeps waiting for invalidations that a      acknowledges out of order                            1,067      0 s
                   core reset discarded
-messages   8      the home serves a miss request while its             a response older than one the client already had     434,673    13 s
+messages   8      the home serves a miss request while its             a response older than one the client already had     589,206    17 s
                   invalidation of the line waits
-pipeline   1      an invalidation in C does not cancel the install     a way holds a line removed by an acknowledged        1,835      0 s
-                  in T                                                 invalidation
-pipeline   2      an install does not refresh the partner tags         the tag word does not match the lines of its ways    108,927    4 s
-pipeline   3      an allocation in C does not take the tag word of     the same                                             194,360    6 s
+pipeline   1      an invalidation in C does not cancel the install in  a way holds a line removed by an acknowledged        1,857      0 s
+                  T                                                    invalidation
+pipeline   2      an install does not refresh the partner tags         the tag word does not match the lines of its ways    12,520     1 s
+pipeline   3      an allocation in C does not take the tag word of     the same                                             27,304     1 s
                   the install in T
-pipeline   4      a lookup merges onto an installed entry              no merge joins an entry whose answers have begun     116,631    4 s
-pipeline   5      request credits are granted while free entries and   the reservations overbook                            31         0 s
+pipeline   4      a lookup merges onto an installed entry              not caught, no error found                           1,633,806  95 s
+pipeline   5      request credits are granted while free entries and   the reservations overbook                            46         0 s
                   rows equal the credits outstanding
-pipeline   6      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                52         0 s
-pipeline   7      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a       10,500     1 s
-                  link                                                 fill in flight
-pipeline   8      a lookup merges onto a marked entry                  the same as fault 4                                  4,319      0 s
-pipeline   9      a marked entry answers none of its targets           the liveness property                                1,501,406  291 s
-pipeline   10     an install reads its partner tag a cycle ahead       the same as fault 2                                  114,915    4 s
+pipeline   6      the expected-fill bit is set at allocation           a fill with no miss outstanding taken                100        0 s
+pipeline   7      the core reset keeps the fills in flight on the      a miss request sent while its slot still has a fill  3,866      0 s
+                  link                                                 in flight
+pipeline   8      a lookup merges onto a marked entry                  a merge joins an entry whose answers have begun      10,899     0 s
+pipeline   9      a marked entry answers none of its targets           the liveness property                                1,532,358  199 s
+pipeline   10     an install reads its partner tag a cycle ahead       the same as fault 2                                  12,148     0 s
                   without the tag of the install then in T
+pipeline   11     an allocation takes a way that a pending fill will   two pending fills share a victim way                 39         0 s
+                  install as free
 =========  =====  ===================================================  ===================================================  =========  =====
 
 The deadlock of message fault 5 is found by the check for stuck states. With
@@ -416,11 +406,22 @@ Read order (message fault 8, finding above)
   that it holds M1's fill until I2 is acknowledged. Client 0's second read of A
   must return v2 or later.
 
+Misses pending together in one set (pipeline fault 11)
+  In an empty set, read A from client 0 and B from client 1 a cycle later,
+  with both fills held. A takes way 0 and B way 1. Deliver A's fill, and B's
+  0 to 12 cycles later. Both reads must be answered, and a second read of A
+  and of B must hit. With four lines of the set pending together, each takes
+  its own way and all four hit afterwards.
+
 Merge after install (pipeline fault 4)
-  In one set, read A and B with both ways of their word invalid, so that both
-  take way 0 as victim. Deliver A's fill, and withhold client response credits
-  so that A's targets are answered slowly. Deliver B's fill, which evicts A.
-  While A's entry still answers, read A again. The read must send a new miss
+  This sequence is not taken from a model trace, because the model cannot
+  reach the case. In one set, install D, E and F, so that one way is left
+  free. Read A and hold its fill, and merge at least 16 further reads of A from
+  both clients. Deliver A's fill into the free way. A's answers read the target
+  store, so every other cycle is left for lookups. In those cycles, hit D, E
+  and F in the order that points the pseudo-LRU bits at A's way, then read C
+  of the same set and deliver its fill at once. C's install evicts A. While
+  A's entry still answers, read A again. The read must send a new miss
   request and must not merge onto A's installed entry.
 
 Decisions
@@ -454,8 +455,12 @@ Which request-buffer count the credit rule uses        The capacity, because the
                                                        count as outstanding.
 What the allocation bypass takes                       The whole word that the install writes, so the partner is
                                                        either the install's tag or its partner tag.
-Whether a victim may be the way being installed        Yes. The valid bits at C do not yet show the install in T,
-                                                       so the later install evicts the new line, which is safe.
+Whether a victim may be the way being installed        Only when every way of the set is reserved. The entry of
+                                                       the install in T still reserves its way at C, and the way
+                                                       counts as valid even when the install is cancelled.
+Which entries reserve their victim way                 Live entries that are neither marked nor installed. A
+                                                       marked entry's install writes no tag, so its way can be
+                                                       taken again.
 Order among entries for answers, miss requests and     The lowest-numbered entry first.
 notices
 What the link does with a fill of a miss request sent  It drops it, because the link layer starts a new session
@@ -485,3 +490,11 @@ pressure beyond a one-cycle credit return, and the client and tag of each
 request. The link takes each miss request at once and the scheduler sends
 notices at once, so only the fill delay and the timing of requests and
 invalidations are free. Only one write is watched at a time for stale data.
+
+The victim rule is checked only in part. With two lines in two ways, an
+allocation finds both ways taken only in the cycle of a cancelled install in
+T, and it never meets a reserved pseudo-LRU way with the other way free of
+reservations, because that needs three pending entries. Trial runs with a
+cover assertion in each branch reached the first case at 58,293 states, and
+found the second in none of the 1,633,806 states. The choice between the
+halves of the bank's four-way tree is not modeled at all.

@@ -5,7 +5,7 @@ export THREADS := 2
 export TIME_LIMIT := 300
 
 MESSAGE_FAULTS := 1 2 3 4 5 6 7 8
-PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11
 
 .PHONY: model faults
 

@@ -12,6 +12,7 @@ const
   -- 8 a lookup merges onto a marked entry
   -- 9 a marked entry answers none of its targets
   -- 10 an install reads its partner tag a cycle ahead without the tag of the install then in T
+  -- 11 an allocation takes a way that a pending fill will install as free
   FAULT: 0;
 
   LINES: 2;
@@ -212,6 +213,13 @@ begin
   return entry.line = l
        & (!entry.marked | FAULT = 8)
        & (!entry.installed | FAULT = 4);
+end;
+
+-- Live, unmarked and not yet installed, so the entry reserves its victim way
+function Pending(entry: PendingFill): boolean;
+begin
+  if !entry.live then return false; end;
+  return !entry.marked & !entry.installed;
 end;
 
 function Busy(): boolean;
@@ -424,6 +432,8 @@ var p: System;
     miss: MissRequest;
     free_entries: 0..ENTRIES;
     free_rows: 0..ROWS;
+    occupied: array [Way] of boolean;
+    reserved: array [Way] of boolean;
 begin
   p := s;
   free_entries := FreeEntries();
@@ -634,15 +644,31 @@ begin
           end;
         end;
         assert found "allocation found no free entry";
+
+        -- Count the way of the install in T as valid even when the install is
+        -- cancelled, as the bank does
+        for x: Way do
+          occupied[x] := p.valid[x] | (issue = Install & x = v);
+          reserved[x] := FAULT != 11 & exists y: Entry do
+                           Pending(p.entry[y]) & p.entry[y].victim = x
+                         end;
+        end;
+
+        -- Take the first way neither valid nor reserved, else the pseudo-LRU
+        -- way unless it is reserved
         found := false;
         for x: Way do
-          if !found & !p.valid[x] then
+          if !found & !occupied[x] & !reserved[x] then
             victim := x;
             found := true;
           end;
         end;
         if !found then
-          victim := p.lru;
+          if reserved[p.lru] & !reserved[Other(p.lru)] then
+            victim := Other(p.lru);
+          else
+            victim := p.lru;
+          end;
         end;
         s.lru := Other(victim);
         s.entry[e].live := true;
@@ -903,6 +929,16 @@ invariant "fill credits conserved"
 
 invariant "miss credits conserved"
   s.miss_credits + s.miss_count + s.miss_owed = MISS_CREDITS;
+
+-- The bank shares a way only when every way of the set is reserved, which
+-- takes more pending fills than the model's two entries
+invariant "no two pending fills share a victim way"
+  forall e: Entry do
+    forall x: Entry do
+      (e != x & Pending(s.entry[e]) & Pending(s.entry[x]))
+        -> s.entry[e].victim != s.entry[x].victim
+    end
+  end;
 
 liveness "every request answered and every invalidation acknowledged"
   armed | !Busy();
