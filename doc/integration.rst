@@ -59,17 +59,18 @@ synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 A core reset reaches the top's logic at the first rising edge of
 ``core_clk`` after the pin falls and the banks two edges later, because the
 banks take the reset through two more registers. The endpoint leaves reset
-on one edge, two to three cycles after the pin rises plus the fixed reset
-stages. It then grants its request and invalidation credits one a cycle,
-starting no earlier than 8 and no later than 40 cycles after the first
-rising edge of ``core_clk`` at which ``core_rst_n`` is high. Your clients and
-link layer may grant their own credits from cycle 16 after that edge, and a
-credit pulse sent earlier may be lost.
+on one edge, two to three cycles after the pin rises plus the four fixed reset
+stages of the core clock domain. It then grants its request and invalidation
+credits one a cycle on consecutive cycles, starting no earlier than 8 and no
+later than 40 cycles after the first rising edge of ``core_clk`` at which
+``core_rst_n`` is high. Your clients and link layer may grant their own credits
+from cycle 16 after that edge, and a credit pulse sent earlier may be lost.
 
 Reset the core's partners (both clients' fabric stops and the link layer)
 with ``core_rst_n``. The ring reset clears only the ring slave and the ring
-handshake, and the registers keep their values. A ring access that meets a
-core reset is answered with an error frame.
+handshake, and the registers keep their values. How a ring access during or
+before a core reset is answered is given in :doc:`interface`, section
+"Register ring".
 
 The constraints bound both reset inputs to one core period
 (``set_max_delay 1000`` from the port) and check no hold on them.

@@ -121,24 +121,25 @@ Credits
 Every credit counter starts at zero. A credit is one cycle of the credit
 signal high, and one transfer may be sent for each credit held.
 
-=============================  ============  ===============================================
+=============================  ============  ==================================================
 Credit                         Granted by    Returned when
-=============================  ============  ===============================================
+=============================  ============  ==================================================
 ``clientN_req_credit``         endpoint      the request leaves the client's input FIFO
 ``clientN_rsp_credit``         client        the client has taken a response
 ``link_miss_credit``           link          the link has taken a miss request
-``link_inv_credit``            endpoint      the invalidation's acknowledge is sent
-=============================  ============  ===============================================
+``link_inv_credit``            endpoint      in the cycle after the invalidation's acknowledge
+=============================  ============  ==================================================
 
 After a core reset the endpoint grants ``CLIENT_CREDITS`` request credits to
-each client and ``INV_CREDITS`` invalidation credits to the link, one a cycle,
-starting no earlier than 8 and no later than 40 cycles after the first rising
-edge of ``core_clk`` at which ``core_rst_n`` is high. A partner may grant its
-own credits (response and miss credits) from cycle 16 after that edge. A credit
-pulse that arrives earlier may be lost, and a partner that sends a transfer
-without a credit breaks the protocol. The link grants its first miss credit
-after a core reset only once it has started a new session with the home node
-(see `Resets`_).
+each client and ``INV_CREDITS`` invalidation credits to the link, one a cycle
+on consecutive cycles, starting no earlier than 8 and no later than 40 cycles
+after the first rising edge of ``core_clk`` at which ``core_rst_n`` is high. A
+partner may grant its own credits (response and miss credits) from cycle 16
+after that edge. A credit pulse that arrives earlier may be lost, and a partner
+that sends a transfer without a credit breaks the protocol. A partner may have
+at most 63 of its credits granted and not yet spent. The link grants its first
+miss credit after a core reset only once it has started a new session with the
+home node (see `Resets`_).
 
 The fill port has no flow control, because a landing-buffer slot is held for
 every pending fill. The acknowledge port has none either, because the link
@@ -254,8 +255,8 @@ acknowledges needs no such condition, because an invalidation waits only for
 installs and answers, and these stop when the partners stop.
 
 Both values are upper bounds derived from the structure in :doc:`plan`
-("Bank partition", "Top"), with ``PENDING_FILLS`` entries and 128 target rows
-a bank. An invalidation waits for the following:
+("Bank partition", "Top"), with the default of 24 pending fills and 128 target
+rows a bank. An invalidation waits for the following:
 
 ======  ===========================================================
 Cycles  Wait
@@ -328,13 +329,16 @@ is passed on unchanged through the input and output registers: a frame at
 node is taken and its slot leaves empty. When the access has been done in the
 core clock domain, the endpoint sends a response frame (cmd 2) with the same
 node and address and, for a read, the register value, or for a write, the
-data written. It sends it in the first cycle in which it has no frame to pass
-on. It sends an error frame (cmd 3) in place of the response if the address is
-not a register or if the core clock domain was in reset during the access.
+data written. It sends it in the first cycle from n + 6 in which it has no
+frame to pass on, where n is the cycle of the access frame. It sends an error
+frame (cmd 3) in place of the response if the address is not a register or if
+the core clock domain is in reset when the access reaches it. An access done
+there before a core reset keeps its response, and the reset then clears the
+register.
 
 Only one access is held at a time. A read or write frame for this node that
-arrives while one is held is passed on at once as an error frame, in its own
-slot.
+arrives while one is held is passed on at once in its own slot, unchanged but
+for cmd 3.
 
 Registers
 ~~~~~~~~~
@@ -346,7 +350,8 @@ Addr     Name          Kind   Content
 0x01     ``CONTROL``   WO     bit 0: write 1 to flush every bank; reads as 0
 0x02     ``ERROR``     RW1C   bit 0: a fill was dropped (write 1 to clear bit 0
                               and the count); bits 15:8: count of dropped fills,
-                              saturating at 255; bits 22:16: fill id of the last one
+                              saturating at 255; bits 22:16: fill id of the last one.
+                              Other bits read as 0.
 0x03     ``SCRATCH``   RW     32 bits, for ring tests
 =======  ============  =====  ========================================================
 
@@ -364,20 +369,23 @@ Reset                     Effect
                           ``CONTROL`` and ``SCRATCH`` registers. Transfers in flight
                           are discarded on both sides, the fill port is ignored, and
                           no credit is granted until the reset ends. After it the
-                          cache is empty, so an invalidation is acknowledged at
-                          once.
+                          cache is empty, so an invalidation is acknowledged
+                          within 12 cycles.
 ``ring_rst_n`` alone      Clears the ring slave and both halves of the ring
                           handshake. The registers keep their values. An access in
-                          progress is lost and gets no response.
+                          progress is lost and gets no response. A write in
+                          progress may or may not take effect, up to the cycle in
+                          which the ring slave leaves the reset.
 ========================  ==========================================================
 
 The core reset's partners (both clients' fabric stops and the link layer) are
-reset with it. A ring access that meets a core reset is answered with an error
-frame. Each reset is asserted asynchronously and has no minimum length. A
-core reset reaches the top's logic at the first rising edge of ``core_clk``
-after the pin falls, and the banks two edges later. The endpoint leaves a
-reset on a rising edge of its own clock, two to three cycles after the pin
-rises plus the fixed reset stages.
+reset with it. Each reset is asserted asynchronously and has no minimum
+length. A core reset reaches the top's logic at the first rising edge of
+``core_clk`` after the pin falls, and the banks two edges later. The endpoint
+leaves a reset on a rising edge of its own clock, two to three cycles after the
+pin rises plus the fixed reset stages (four in the core clock domain, none for
+the ring slave). Start ``ring_clk`` before you first release ``ring_rst_n``,
+and ``core_clk`` before the first ring access for this node.
 
 The home node is in the peer accelerator and is not reset with the core. It can
 answer a miss request sent before the reset after a new miss request has taken

@@ -53,8 +53,9 @@ Stage  Top's own logic                     Banks
 =====  ==================================  ==================================
 
 The core half of the ring handshake is reset by the ring reset taken through a
-synchronizer in the core clock domain, not by the core reset, and answers an
-access that meets a core reset with an error.
+synchronizer in the core clock domain, not by the core reset. How it answers an
+access during or before a core reset is given in :doc:`interface`, section
+"Register ring".
 
 Bank partition
 --------------
@@ -405,8 +406,8 @@ one chain, up its left half and down its right half. SDFH has only QN, so each
 stage stores the complement of the stage before it. Where a chain is odd, its
 end cell inverts once more, so ``scan_out[i]`` repeats ``scan_in[i]`` delayed
 by the chain length. The flow writes the order and the stored polarity of
-each flop to ``scan_chains.txt`` beside the placed layout. At the default
-parameter the bank has 8,325 scan flops, 520 or 521 a chain (run 003).
+each flop to ``scan_chains.txt`` beside the placed layout. The chain lengths
+are given in :doc:`integration`, section "Scan".
 
 Top floorplan
 -------------
