@@ -43,11 +43,11 @@ set_output_delay {*}$core -max 500 [get_ports {link_miss_valid link_miss_data* l
 set_output_delay {*}$core -min 0 [get_ports {link_miss_valid link_miss_data* link_inv_credit link_ack_*}]
 
 # Scan ports
-# Chain 31 is the ring clock's chain, so its two ports count from ring_clk.
+# Chain 40 is the ring clock's chain, so its two ports count from ring_clk.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 96} {incr chain} {
-    if {$chain == 31} continue
+for {set chain 0} {$chain < 105} {incr chain} {
+    if {$chain == 40} continue
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -55,10 +55,10 @@ set_input_delay {*}$core -max 5000 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 5000 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max 5000 [get_ports {scan_in[31]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$ring -max 5000 [get_ports {scan_out[31]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[31]}]
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[40]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[40]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[40]}]
 
 # Register ring
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]

@@ -22,7 +22,7 @@ Name                          Value    Meaning
 ``FILL_ID_BITS``              7        bank (2 bits) and entry
 ``CLIENT_CREDITS``            8        request credits granted to each client
 ``INV_CREDITS``               8        invalidation credits granted to the link
-``SCAN_CHAINS``               96       scan chains at the top's ports
+``SCAN_CHAINS``               105      scan chains at the top's ports
 ``RING_NODE``                 0        node number of the endpoint on the ring
 ============================  =======  ===========================================
 
@@ -62,8 +62,8 @@ Port                         Dir   Width  Meaning
 ``ring_out_valid``           out   1      ring frame out (``ring_clk``)
 ``ring_out_data``            out   48     ring frame
 ``scan_en``                  in    1      scan shift enable
-``scan_in``                  in    96     scan chain inputs
-``scan_out``                 out   96     scan chain outputs
+``scan_in``                  in    105    scan chain inputs
+``scan_out``                 out   105    scan chain outputs
 ===========================  ====  =====  ============================================
 
 Addresses
@@ -236,7 +236,7 @@ reset discards are not counted.
 =============================================  ======  ==========================
 Bound                                          Cycles  Holds
 =============================================  ======  ==========================
-From an invalidation to its acknowledge        320     under any traffic
+From an invalidation to its acknowledge        330     under any traffic
 From a request to the return of its credit     2,000   while the partners keep up
 =============================================  ======  ==========================
 
@@ -255,8 +255,8 @@ acknowledges needs no such condition, because an invalidation waits only for
 installs and answers, and these stop when the partners stop.
 
 Both values are upper bounds derived from the structure in :doc:`plan`
-("Bank partition", "Top"), with the default of 24 pending fills and 128 target
-rows a bank. An invalidation waits for the following:
+("Bank partition", "Top"), with 128 target rows a bank and ``PENDING_FILLS``
+at 32, the most that it takes. An invalidation waits for the following:
 
 ======  ===========================================================
 Cycles  Wait
@@ -265,7 +265,7 @@ Cycles  Wait
         bank input register and buffer, T, C, bank output register,
         merge slot, port), with two spine registers to spare
 7       The other invalidations of its bank, one issue each
-176     Installs and answers that the bank holds (24 + 24 + 128)
+192     Installs and answers that the bank holds (32 + 32 + 128)
 28      Lookups while its bank's buffer is empty and the invalidation
         is still in the router, at most 4 cycles of the credit's way
         back for each invalidation ahead
@@ -273,7 +273,7 @@ Cycles  Wait
 32      The acknowledge merge, which sends one a cycle with the banks
         in turn, four for each acknowledge of its bank ahead of it and
         for its own
-311     Sum, rounded up to 320
+327     Sum, rounded up to 330
 ======  ===========================================================
 
 Only the work already in the bank counts, because issue takes installs and
@@ -292,20 +292,20 @@ holds, and then to look up the requests granted since:
 ======  ===========================================================
 Cycles  Step
 ======  ===========================================================
-240     Miss requests of its 24 entries. The miss arbiter takes banks
+320     Miss requests of its 32 entries. The miss arbiter takes banks
         in turn, and the link port carries at least 4 in any 10
         cycles, so at least one of the bank's in 10.
 200     Fills
-96      Notices, the read scheduler taking banks in turn (24 x 4)
-24      Installs
-760     Answers (24 + 128). Each client takes at least 8 lines in 10
+128     Notices, the read scheduler taking banks in turn (32 x 4)
+32      Installs
+800     Answers (32 + 128). Each client takes at least 8 lines in 10
         cycles, the oldest first, so at least one of the bank's in 5.
 360     Lookups of the 8 buffered and 16 sent requests, with their 48
         installs and answers, in at least 2 of every 10 cycles. The
         link's 8 invalidation credits each come back only with an
         acknowledge, at least 10 registers after its issue.
 16      Registers from the port to the bank queue and back
-1,696   Sum, rounded up to 2,000
+1,856   Sum, rounded up to 2,000
 ======  ===========================================================
 
 Register ring
@@ -403,7 +403,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Each
-``scan_in[i]`` shifts through chain ``i`` to ``scan_out[i]``. Chains 0 to 31
-hold the top's own flip-flops, and chains 32 to 95 hold those of the four banks
+``scan_in[i]`` shifts through chain ``i`` to ``scan_out[i]``. Chains 0 to 40
+hold the top's own flip-flops, and chains 41 to 104 hold those of the four banks
 (16 a bank, bank 0 first). A chain holds at most 700 flip-flops and stays in one
 clock domain. In functional mode ``scan_en`` is low and ``scan_in`` is ignored.

@@ -31,8 +31,8 @@ module rlc_tb;
   logic         ring_out_valid;
   logic [47:0]  ring_out_data;
   logic         scan_en = 1'b0;
-  logic [95:0]  scan_in = '0;
-  logic [95:0]  scan_out;
+  logic [104:0] scan_in = '0;
+  logic [104:0] scan_out;
 
   real          period_ns = 1.0;
   string        test = "directed";
@@ -131,7 +131,7 @@ module rlc_tb;
   // Drive noise on the scan inputs, which functional mode ignores
   always @(posedge core_clk)
     if (scan_noise)
-      scan_in <= {$urandom(), $urandom(), $urandom()};
+      scan_in <= {$urandom(), $urandom(), $urandom(), $urandom()};
 
   // Watchdog
 

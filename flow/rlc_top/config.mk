@@ -84,7 +84,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
 export TOP_FILL_TAP_CELL = BUFx4_ASAP7_75t_R
 export TOP_FILL_TAP_ROWS = 4
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export TOP_SCAN_CHAINS = 32
+export TOP_SCAN_CHAINS = 41
 export TOP_SCAN_CHAIN_LIMIT = 700
 # Synchronizer stages, and the reset stages that clear with the pin (rlc_reset_tree)
 export TOP_SCAN_EXCLUDE = *sync_stage* u_reset.core_stage* u_reset.bank_rst_n*

@@ -66,9 +66,9 @@ namespace eval top {
     # Place the west edge, from south to north
     # Each bank's chains sit at the end of the edge nearest its pins, the east bank outermost, because its scan
     # output crosses the whole west half of the spine within one core period in functional mode.
-    set south_banks [scan_chains {{80 95} {48 63}}]
-    set north_banks [scan_chains {{32 47} {64 79}}]
-    set top_chains [concat [scan_chains {{0 31}}] scan_en]
+    set south_banks [scan_chains {{89 104} {57 72}}]
+    set north_banks [scan_chains {{41 56} {73 88}}]
+    set top_chains [concat [scan_chains {{0 40}}] scan_en]
     set ring [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 0 47] ring_out_valid [bus ring_out_data 0 47]]
     place_edge [concat $south_banks [lreverse [client 1]] $top_chains $ring [client 0] $north_banks] west
 

@@ -98,6 +98,7 @@ module rlc_bank #(
   logic                  hit;
   logic [1:0]            victim_way;
   logic [31:0]           victim_partner;
+  logic [3:0]            reserved_ways;
 
   // Install
   logic [38:0]           install_line;
@@ -244,6 +245,7 @@ module rlc_bank #(
     .c_invalidation  (c_invalidation),
     .c_line          (c_line),
     .allocate        (allocate),
+    .reserved_ways   (reserved_ways),
     .way_hit         (way_hit),
     .hit             (hit),
     .victim_way      (victim_way),
@@ -279,6 +281,7 @@ module rlc_bank #(
     .hit                  (hit),
     .victim_way           (victim_way),
     .victim_partner       (victim_partner),
+    .reserved_ways        (reserved_ways),
     .allocate             (allocate),
     .merge                (merge),
     .offered_row          (offered_row),

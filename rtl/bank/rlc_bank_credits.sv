@@ -5,7 +5,8 @@ module rlc_bank_credits #(
   parameter int REQUEST_CREDITS = 8,
   parameter int INVALIDATION_CREDITS = 4,
   parameter int FILL_CREDITS = 4,
-  parameter int RESPONSE_CREDITS = 6,
+  // One for each line pool slot of the crossbar
+  parameter int RESPONSE_CREDITS = 9,
   parameter int TARGET_ROWS = 128
 ) (
   input  logic clk,

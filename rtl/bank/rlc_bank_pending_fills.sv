@@ -38,6 +38,7 @@ module rlc_bank_pending_fills #(
   input  logic                             hit,
   input  logic [1:0]                       victim_way,
   input  logic [31:0]                      victim_partner,
+  output logic [3:0]                       reserved_ways,
   output logic                             allocate,
   output logic                             merge,
 
@@ -95,6 +96,8 @@ module rlc_bank_pending_fills #(
   logic [PENDING_FILLS-1:0] match;
   logic [PENDING_FILLS-1:0] mergeable;
   logic                     merge_found;
+  logic [PENDING_FILLS-1:0] same_set;
+  logic [PENDING_FILLS-1:0] holds_way;
 
   // Free entry offered to the next allocation
   logic [ENTRY_BITS-1:0]    offered_entry;
@@ -143,6 +146,23 @@ module rlc_bank_pending_fills #(
 
   assign mergeable = match & ~marked & ~installed;
   assign merge_found = |mergeable;
+
+  // Reserve the victim ways of the set's entries still waiting for their install
+  // A marked entry's install writes no tag, so its way stays free to take.
+  for (genvar entry = 0; entry < PENDING_FILLS; entry++) begin : g_same_set
+    assign same_set[entry] = line[entry][6:0] == match_line[entry / COPY_SIZE][6:0];
+  end
+
+  assign holds_way = live & ~marked & ~installed & same_set;
+
+  always_comb begin
+    reserved_ways = '0;
+    for (int entry = 0; entry < PENDING_FILLS; entry++) begin
+      if (holds_way[entry]) begin
+        reserved_ways[victim[entry]] = 1'b1;
+      end
+    end
+  end
 
   // Decide the lookup: hit, merge or allocate
   assign merge = c_lookup && !hit && merge_found;

@@ -22,6 +22,7 @@ module rlc_bank_tag_pipeline (
   input  logic        c_invalidation,
   input  logic [38:0] c_line,
   input  logic        allocate,
+  input  logic [3:0]  reserved_ways,
   output logic [3:0]  way_hit,
   output logic        hit,
   output logic [1:0]  victim_way,
@@ -42,8 +43,15 @@ module rlc_bank_tag_pipeline (
   logic [2:0]  set_lru;
   logic        tag_read;
   logic [3:0]  occupied;
+  logic [3:0]  taken;
+  logic [3:0]  replaceable;
   logic [1:0]  free_way;
   logic [1:0]  lru_way;
+  logic [1:0]  lru_half;
+  logic [1:0]  half_open;
+  logic        victim_half;
+  logic        half_choice;
+  logic [1:0]  open_way;
   logic [63:0] victim_word;
   logic [31:0] stored_partner;
   logic        same_word;
@@ -107,9 +115,13 @@ module rlc_bank_tag_pipeline (
     end
   end
 
-  // Choose the first free way, else the pseudo-LRU way
+  // Count the ways that pending fills of the set will install as taken
+  assign taken = occupied | reserved_ways;
+  assign replaceable = occupied & ~reserved_ways;
+
+  // Choose the first way neither valid nor reserved
   always_comb begin
-    casez (occupied)
+    casez (taken)
       4'b???0: free_way = 2'd0;
       4'b??01: free_way = 2'd1;
       4'b?011: free_way = 2'd2;
@@ -117,8 +129,24 @@ module rlc_bank_tag_pipeline (
     endcase
   end
 
+  // Else follow the pseudo-LRU bits, turning away from a half or way that a pending fill holds
   assign lru_way = set_lru[0] ? {1'b1, set_lru[2]} : {1'b0, set_lru[1]};
-  assign victim_way = (&occupied) ? lru_way : free_way;
+  assign lru_half = {set_lru[2], set_lru[1]};
+  assign half_open = {replaceable[3] || replaceable[2], replaceable[1] || replaceable[0]};
+  assign victim_half = half_open[set_lru[0]] ? set_lru[0] : !set_lru[0];
+  assign half_choice = replaceable[{victim_half, lru_half[victim_half]}] ? lru_half[victim_half] : !lru_half[victim_half];
+  assign open_way = {victim_half, half_choice};
+
+  // With every way reserved, the pseudo-LRU way is taken all the same
+  always_comb begin
+    if (!(&taken)) begin
+      victim_way = free_way;
+    end else if (|replaceable) begin
+      victim_way = open_way;
+    end else begin
+      victim_way = lru_way;
+    end
+  end
 
   // Take the partner tag from the word read, or from the install in T
   assign victim_word = victim_way[1] ? tag_word[1] : tag_word[0];

@@ -1,7 +1,9 @@
 // Response line pool
 
 module rlc_response_pool #(
-  parameter int LINES = 6
+  // A line's credit returns to its bank nine cycles after the lookup that reserved it on the east pair,
+  // whose responses pass the midway register, and eight on the west pair
+  parameter int LINES = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,

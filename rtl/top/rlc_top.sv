@@ -7,7 +7,7 @@ module rlc_top #(
   parameter int RING_NODE = 0,
   localparam int ENTRY_BITS = $clog2(PENDING_FILLS),
   localparam int FILL_ID_BITS = ENTRY_BITS + 2,
-  localparam int SCAN_CHAINS = 96
+  localparam int SCAN_CHAINS = 105
 ) (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
@@ -249,12 +249,14 @@ module rlc_top #(
   );
 
   // Banks
-  rlc_bank u_bank_0 (
+  rlc_bank #(
+    .PENDING_FILLS (PENDING_FILLS)
+  ) u_bank_0 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[47:32]),
-    .scan_out          (scan_out[47:32]),
+    .scan_in           (scan_in[56:41]),
+    .scan_out          (scan_out[56:41]),
     .req_valid         (bank_req_valid[0]),
     .req_client        (bank_req_client[0]),
     .req_tag           (bank_req_tag[0]),
@@ -283,12 +285,14 @@ module rlc_top #(
     .flush             (bank_flush[0])
   );
 
-  rlc_bank u_bank_1 (
+  rlc_bank #(
+    .PENDING_FILLS (PENDING_FILLS)
+  ) u_bank_1 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[1]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[63:48]),
-    .scan_out          (scan_out[63:48]),
+    .scan_in           (scan_in[72:57]),
+    .scan_out          (scan_out[72:57]),
     .req_valid         (bank_req_valid[1]),
     .req_client        (bank_req_client[1]),
     .req_tag           (bank_req_tag[1]),
@@ -317,12 +321,14 @@ module rlc_top #(
     .flush             (bank_flush[1])
   );
 
-  rlc_bank u_bank_2 (
+  rlc_bank #(
+    .PENDING_FILLS (PENDING_FILLS)
+  ) u_bank_2 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[2]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[79:64]),
-    .scan_out          (scan_out[79:64]),
+    .scan_in           (scan_in[88:73]),
+    .scan_out          (scan_out[88:73]),
     .req_valid         (bank_req_valid[2]),
     .req_client        (bank_req_client[2]),
     .req_tag           (bank_req_tag[2]),
@@ -351,12 +357,14 @@ module rlc_top #(
     .flush             (bank_flush[2])
   );
 
-  rlc_bank u_bank_3 (
+  rlc_bank #(
+    .PENDING_FILLS (PENDING_FILLS)
+  ) u_bank_3 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[3]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[95:80]),
-    .scan_out          (scan_out[95:80]),
+    .scan_in           (scan_in[104:89]),
+    .scan_out          (scan_out[104:89]),
     .req_valid         (bank_req_valid[3]),
     .req_client        (bank_req_client[3]),
     .req_tag           (bank_req_tag[3]),
@@ -386,7 +394,7 @@ module rlc_top #(
   );
 
   // Top chains are stitched by the flow
-  assign scan_out[31:0] = '0;
+  assign scan_out[40:0] = '0;
 
   // West banks write their pools directly
   assign pool_valid[1:0] = bank_rsp_valid[1:0];

@@ -61,7 +61,7 @@ module rlc_top_reset_tb;
     .ring_out_valid     (ring_out_valid),
     .ring_out_data      (),
     .scan_en            (1'b0),
-    .scan_in            (96'd0),
+    .scan_in            (105'd0),
     .scan_out           ()
   );
 

@@ -4,7 +4,7 @@
 
 module rlc_top_shift_tb;
 
-  localparam int CHAINS = 96;
+  localparam int CHAINS = 105;
 
   logic                core_clk = 1'b1;
   logic                ring_clk = 1'b1;

@@ -27,7 +27,7 @@ case $level in
         ;;
     top)
         netlists=("$bank_netlist" "$top_netlist")
-        chain_lists=("$top_chains:0" "$bank_chains:32:4:16")
+        chain_lists=("$top_chains:0" "$bank_chains:41:4:16")
         pairs=("$bank_netlist=$bank_chains" "$top_netlist=$top_chains")
         memories="tb/models/fakeram7_128x64.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv"
         ;;
