@@ -75,6 +75,11 @@ min = 1900
 figure = "bench_fill_installs_per_kcycle"
 min = 950
 
+# One lookup a cycle into each bank, sustained by a stream of hits into that bank alone
+[[goal]]
+figure = "bench_bank_hit_lines_per_kcycle"
+min = 950
+
 # Outline at RTL freeze: two partition widths and one channel of 10.368 um, by two partition heights and the spine
 [[goal]]
 figure = "die_area_um2"
