@@ -12,13 +12,20 @@ include flow/eco.mk
 include flow/handoff.mk
 include tb/gate/gate.mk
 
-.PHONY: readme-picture pictures all bench model ci ci-bank-sources ci-top-sources ci-layout clean
+.PHONY: readme-picture pictures all bench bench-pending-fills-32 model ci ci-bank-sources ci-top-sources ci-layout clean
 
 all: bank-place top-place
 
-# Testbench in Verilator, every run
+# Testbench in Verilator, every run, then the runs at 32 pending fills
 bench:
 	tb/run.sh
+	$(MAKE) bench-pending-fills-32
+
+# Runs that fill the pending-fill tables, with PENDING_FILLS at 32, which the sign-off bench cannot set
+BENCH_JOBS ?= 4
+
+bench-pending-fills-32:
+	PENDING_FILLS=32 JOBS=$(BENCH_JOBS) BUILD=build/tb_pending_fills_32 RUNS=$$'+test=entries\n+test=full\n+test=set_overlap' tb/run.sh
 
 # Protocol models, outside CI
 model:
@@ -40,7 +47,7 @@ ci-layout:
 
 # The test command of CI
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-bank-sources ci-top-sources ci-layout
+	$(MAKE) -j 4 --output-sync=target ci-bank-sources ci-top-sources ci-layout bench-pending-fills-32 BENCH_JOBS=2
 
 # Small picture of the placed top for the README, committed with this rule as its generator
 readme-picture: top-picture

@@ -1,6 +1,7 @@
 {
   "top": "rlc_top",
   "files": [
+    "rtl/common/rlc_config_pkg.sv",
     "rtl/common/rlc_clock_gate.sv",
     "rtl/common/rlc_regfile_128x64.sv",
     "rtl/common/rlc_reset_pipe.sv",
@@ -87,7 +88,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=replacement",
-      "+test=reset_stale,fill_stall,partner_race"
+      "+test=reset_stale,fill_stall,partner_race,entries,set_overlap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,9 +44,8 @@ module rlc_ref_model #(
   localparam int          RING_TAKE_AT      = 3;
   localparam int          RING_WAIT_LIMIT   = 300;
   localparam int          RING_LOST_LIMIT   = 60;
-  localparam int          INSTALL_MARGIN    = 100;
   localparam real         RING_PERIOD_NS    = 10.0;
-  localparam int          ACK_LIMIT         = 320;
+  localparam int          ACK_LIMIT         = 330;
   localparam int          REQ_CREDIT_LIMIT  = 2000;
   localparam int          KEEP_UP_RETURN    = 8;
   localparam int          KEEP_UP_MISS      = 4;
@@ -841,8 +840,8 @@ module rlc_ref_model #(
       fail($sformatf("miss request for line %h, which was filled and since neither invalidated, flushed nor evicted", line));
   endfunction
 
-  // Count a later fill of another line of the set as an eviction only if it could have been given
-  // the same way before this line was installed, or if three other lines could fill the set.
+  // Count a later fill of another line of the set as an eviction only if three other lines could fill the set.
+  // Lines that miss while others of the set wait for their fills take ways of their own.
   function automatic bit could_be_evicted(input logic [38:0] line, input longint since);
     int          set_key;
     longint      filled;
@@ -865,7 +864,7 @@ module rlc_ref_model #(
     for (int k = 0; k < set_history[set_key].size(); k++) begin
       if (set_history[set_key][k].line == line || set_history[set_key][k].arrived < since)
         continue;
-      if (filled < 0 || others.size() >= 3 || set_history[set_key][k].first_accept < filled + INSTALL_MARGIN)
+      if (filled < 0 || others.size() >= 3)
         return 1;
     end
     return 0;

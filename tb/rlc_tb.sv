@@ -39,6 +39,9 @@ module rlc_tb;
   int           seed = 1;
   bit           scan_noise = 0;
 
+  // Take the endpoint's pending fills from its configuration, which tb/run.sh can replace
+  localparam int PENDING_FILLS = rlc_config_pkg::PENDING_FILLS;
+
   rlc_top dut (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
@@ -78,7 +81,9 @@ module rlc_tb;
     .scan_out           (scan_out)
   );
 
-  rlc_ref_model model (
+  rlc_ref_model #(
+    .PENDING_FILLS (PENDING_FILLS)
+  ) model (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -224,12 +229,15 @@ module rlc_tb;
       "core_reset":  test_core_reset();
       "ring_reset":  test_ring_reset();
       "workload":    test_workload();
+      "bank_hits":   test_bank_hits();
       "mixed":       test_mixed();
       "one_bank":    test_one_bank();
       "replacement": test_replacement();
       "reset_stale": test_reset_stale();
       "fill_stall":  test_fill_stall();
       "partner_race": test_partner_race();
+      "entries":     test_entries();
+      "set_overlap": test_set_overlap();
       default:       model.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -285,7 +293,7 @@ module rlc_tb;
         model.fill_delay_min = 40;
         model.fill_delay_max = 160;
       end
-      "workload", "mixed", "one_bank": begin
+      "workload", "mixed", "one_bank", "bank_hits": begin
         model.miss_credit_count = 8;
         model.fill_delay_min = 64;
         model.fill_delay_max = 64;
@@ -550,7 +558,7 @@ module rlc_tb;
       quiet = (accepted == last_total) ? quiet + 1 : 0;
       last_total = accepted;
     end
-    $display("[%0.1f ns] full: %s: %0d requests taken, %0d fills pending, %0d/%0d requests waiting", $realtime, what,
+    $display("[%0.1f ns] %s: %0d requests taken, %0d fills pending, %0d/%0d requests waiting", $realtime, what,
              accepted, model.misses.size(), model.send_queue[0].size(), model.send_queue[1].size());
   endtask
 
@@ -575,7 +583,7 @@ module rlc_tb;
     for (int k = 0; k < 40; k++)
       for (int r = 0; r < 5; r++)
         model.request(k % 2, lines[k]);
-    wait_stall("pending fills", accepted);
+    wait_stall("full: pending fills", accepted);
     if (model.misses.size() != model.PENDING_FILLS)
       model.fail($sformatf("bank %0d holds %0d pending fills with 40 lines missing, expected %0d",
                            bank, model.misses.size(), model.PENDING_FILLS));
@@ -614,10 +622,10 @@ module rlc_tb;
 
   // Install into the other way of a pending line's tag word, with the pending line in every entry
   task automatic refresh_partners(input logic [1:0] bank);
-    logic [38:0] resident [28];
-    logic [38:0] pending [28];
-    logic [38:0] other [28];
-    logic [38:0] filler [14];
+    logic [38:0] resident [32];
+    logic [38:0] pending [32];
+    logic [38:0] other [32];
+    logic [38:0] filler [16];
     int          half;
 
     $display("[%0.1f ns] full: bank %0d partner tags", $realtime, bank);
@@ -720,7 +728,7 @@ module rlc_tb;
     for (int r = 0; r < 50; r++)
       for (int k = 0; k < 4; k++)
         model.request((r + k) % 2, merged[k]);
-    wait_stall("target rows", accepted);
+    wait_stall("full: target rows", accepted);
     for (int k = 0; k < 4; k++)
       model.expect_misses(merged[k], 1, "line with many merged requests");
 
@@ -905,71 +913,91 @@ module rlc_tb;
   endtask
 
   // A lookup of a line evicted while its installed entry still answers must not merge onto that entry
+  localparam int POOL_LINES = 9;
+
   task automatic merge_after_install();
     logic [38:0] line_a;
-    logic [38:0] line_b;
-    int          waited;
+    logic [38:0] line_c;
+    logic [38:0] resident [3];
+    int          open;
     int          open_at_miss;
+    int          waited;
 
     $display("[%0.1f ns] inv_race: merge after install", $realtime);
     line_a = model.make_line(2'd1, 120, 9200);
-    line_b = model.make_line(2'd1, 120, 9201);
+    line_c = model.make_line(2'd1, 120, 9201);
+    for (int k = 0; k < 3; k++)
+      resident[k] = model.make_line(2'd1, 120, 9202 + k);
 
-    // Miss on two lines of an empty set, so that both take way 0, with many targets on the first
+    // Install D, E and F into ways 0 to 2 of the empty set, one at a time
+    for (int k = 0; k < 3; k++) begin
+      model.request(k % 2, resident[k]);
+      model.wait_idle("merge after install, lines D, E and F");
+    end
+
+    // Read A into the free way 3 with its fill held, and merge 100 more reads of A from both clients
     model.hold_fills = 1;
-    model.rsp_credit_hold[0] = 1;
-    for (int k = 0; k < 30; k++)
-      model.request(0, line_a);
-    model.request(1, line_b);
+    model.request(0, line_a);
     model.wait_misses(line_a, 1, "merge after install, line A");
-    model.wait_misses(line_b, 1, "merge after install, line B");
-    waited = 0;
-    while (model.send_queue[0].size() != 0 && waited < 500) begin
+    for (int k = 0; k < 100; k++)
+      model.request(k % 2, line_a);
+    while (model.send_queue[0].size() != 0 || model.send_queue[1].size() != 0)
       model.wait_cycles(1);
-      waited++;
-    end
-    model.wait_cycles(10);
-    model.hold_fills = 0;
+    model.wait_cycles(20);
 
-    // Install A, whose answers stop once the client's credits and the line pool are used up
+    // Deliver A's fill and wait for its first answer, which follows the install
+    open = open_requests(0, line_a) + open_requests(1, line_a);
     void'(model.release_fill(line_a, model.cycle + 2));
-    model.wait_cycles(30);
-    if (open_requests(0, line_a) == 0)
-      model.fail("bench fault: merge after install, every target of line A answered before B's fill");
-
-    // Install B into the same way, then read A while its entry still holds targets
-    void'(model.release_fill(line_b, model.cycle + 2));
-    model.wait_cycles(20);
-    model.request(1, line_a);
-    model.wait_cycles(20);
-    model.rsp_credit_hold[0] = 0;
-
-    // Wait for A's second miss request
     waited = 0;
-    while (model.misses_of(line_a) < 2 && open_requests(1, line_a) != 0 && waited < 500) begin
+    while (open_requests(0, line_a) + open_requests(1, line_a) == open && waited < 200) begin
       model.wait_cycles(1);
       waited++;
     end
-    open_at_miss = open_requests(0, line_a);
-    model.wait_idle("merge after install");
-    $display("[%0.1f ns] inv_race: merge after install, %0d miss requests for line A, %0d of its targets open at the second",
-             $realtime, model.misses_of(line_a), open_at_miss);
-    model.expect_misses(line_a, 2, "merge after install: lookup of a line evicted while its installed entry answers");
-    model.expect_misses(line_b, 1, "merge after install: line B");
 
-    // Check that A's entry still held targets, beyond the six lines of the pool and two in the response registers
-    if (open_at_miss <= 8)
+    // Hit E, F and D, which points the tree at A's way, then read C and deliver its fill at once
+    model.request(1, resident[1]);
+    model.request(1, resident[2]);
+    model.request(1, resident[0]);
+    model.request(1, line_c);
+    model.wait_misses(line_c, 1, "merge after install, line C");
+    model.hold_fills = 0;
+    void'(model.release_fill(line_c, model.cycle + 2));
+    wait_answered(1, line_c, "merge after install, line C");
+
+    // C's answer follows its install into way 3, so A is evicted while its entry still answers
+    model.request(0, line_a);
+    model.wait_misses(line_a, 2, "merge after install: lookup of a line evicted while its installed entry answers");
+    open_at_miss = open_requests(0, line_a) + open_requests(1, line_a) - 1;
+    model.wait_idle("merge after install");
+    $display("[%0.1f ns] inv_race: merge after install, %0d miss requests for line A, %0d of its %0d targets open at the second",
+             $realtime, model.misses_of(line_a), open_at_miss, open);
+    model.expect_misses(line_a, 2, "merge after install: lookup of a line evicted while its installed entry answers");
+    model.expect_misses(line_c, 1, "merge after install: line C");
+
+    // Check that A's entry still held targets, beyond the lines of the pool and the two response registers
+    if (open_at_miss <= POOL_LINES + 2)
       model.fail($sformatf("bench fault: merge after install, only %0d targets of line A open at its second miss", open_at_miss));
+
+    // A's second allocation evicts E from way 1, so D, F and C must still hit
+    model.request(0, resident[0]);
+    model.request(1, resident[2]);
+    model.request(0, line_c);
+    model.wait_idle("merge after install, lines left in the set");
+    model.expect_misses(resident[0], 1, "merge after install: line D in way 0");
+    model.expect_misses(resident[2], 1, "merge after install: line F in way 2");
+    model.expect_misses(line_c, 1, "merge after install: line C in way 3");
   endtask
 
   // Replacement order in every set
 
   localparam int SET_LINES = 6;
+  localparam int SET_SLOTS = 10;
 
-  logic [38:0] set_line [512][SET_LINES];
+  logic [38:0] set_line [512][SET_SLOTS];
   int          set_way [512][4];
   bit [2:0]    set_tree [512];
-  int          set_misses [512][SET_LINES];
+  bit [3:0]    set_reserved [512];
+  int          set_misses [512][SET_SLOTS];
   int          set_evicted [512];
 
   // Point the tree away from the touched way: node 0 picks ways 2-3 when set, nodes 1 and 2 pick the odd way
@@ -981,11 +1009,27 @@ module rlc_tb;
       set_tree[key][2] = (way == 2);
   endfunction
 
+  // Take the first way that is neither valid nor reserved by a held fill. Else follow the tree, but turn to the
+  // other half when both ways of its half are reserved and then to the other way when its way is reserved. With
+  // all four reserved the plain tree way is taken.
   function automatic int victim_way(input int key);
-    for (int way = 0; way < 4; way++)
-      if (set_way[key][way] < 0)
+    bit [3:0] replaceable;
+    int       half;
+    int       way;
+    for (way = 0; way < 4; way++)
+      if (set_way[key][way] < 0 && !set_reserved[key][way])
         return way;
-    return set_tree[key][0] ? 2 + int'(set_tree[key][2]) : int'(set_tree[key][1]);
+    for (way = 0; way < 4; way++)
+      replaceable[way] = !set_reserved[key][way];
+    if (replaceable == 4'b0000)
+      return set_tree[key][0] ? 2 + int'(set_tree[key][2]) : int'(set_tree[key][1]);
+    half = int'(set_tree[key][0]);
+    if (!replaceable[2 * half] && !replaceable[2 * half + 1])
+      half = 1 - half;
+    way = 2 * half + int'(set_tree[key][1 + half]);
+    if (!replaceable[way])
+      way = way ^ 1;
+    return way;
   endfunction
 
   function automatic int way_of(input int key, input int pick);
@@ -1011,6 +1055,7 @@ module rlc_tb;
           set_misses[key][k] = 0;
         end
         set_way[key] = '{-1, -1, -1, -1};
+        set_reserved[key] = 4'b0000;
         set_evicted[key] = -1;
       end
 
@@ -1507,7 +1552,7 @@ module rlc_tb;
   endfunction
 
   // Let one client use up its response credits and withhold them, so that lines of one bank wait in its pool.
-  // The bank still holds 6 - waiting response credits, and the other client's path is free, so a hit of the
+  // The bank still holds 9 - waiting response credits, and the other client's path is free, so a hit of the
   // other client must come back in the idle hit latency.
   task automatic hit_beside_waiting_lines(input int bank, input int waiting, input int holder,
                                           input logic [38:0] lines [4]);
@@ -1584,7 +1629,7 @@ module rlc_tb;
 
     // Hits beside lines of the same bank that wait in its pool for the other client
     for (int b = 0; b < 4; b++)
-      for (int waiting = 1; waiting <= 5; waiting++)
+      for (int waiting = 1; waiting <= 8; waiting++)
         hit_beside_waiting_lines(b, waiting, (b + waiting) % 2, lines);
 
     // Hits on both clients every cycle
@@ -1613,6 +1658,51 @@ module rlc_tb;
     model.wait_idle("miss stream");
     $display("[%0.1f ns] workload: %0d fills, %0d responses in 4000 cycles", $realtime, fills, responses);
     $display("FIGURE fill_installs_per_kcycle %0d", fills / 4);
+
+    test_bank_hits();
+  endtask
+
+  // Stream hits into one bank at a time, first from one client and then from both. The bank takes one lookup a
+  // cycle, so every stream must keep the 950 lines per 1,000 cycles of the sign-off goal.
+  task automatic test_bank_hits();
+    longint responses;
+    longint hits;
+    longint fills;
+    int     rate;
+    int     worst;
+    string  source;
+    string  slow [$];
+
+    preload_pool();
+    model.fresh_percent = 0;
+    worst = -1;
+    for (int b = 0; b < 4; b++)
+      for (int clients = 1; clients <= 2; clients++) begin
+        model.line_pool.delete();
+        for (int s = 0; s < 16; s++)
+          model.line_pool.push_back(model.make_line(2'(b), s, 900 + 16 * b + s));
+        model.request_percent[0] = (clients == 2 || b % 2 == 0) ? 100 : 0;
+        model.request_percent[1] = (clients == 2 || b % 2 == 1) ? 100 : 0;
+        source = (clients == 2) ? "both clients" : $sformatf("client %0d alone", b % 2);
+        model.random_traffic = 1;
+        measure(500, 4000, responses, hits, fills);
+        model.random_traffic = 0;
+        model.wait_idle("bank hit stream");
+        rate = int'(responses / 4);
+        $display("[%0.1f ns] bank_hits: bank %0d, %s: %0d responses (%0d and %0d to clients 0 and 1), %0d hits in 4000 cycles",
+                 $realtime, b, source, responses, client_lines[0], client_lines[1], hits);
+        if (hits != responses)
+          model.fail($sformatf("bench fault: bank_hits, bank %0d stream had %0d misses", b, responses - hits));
+        if (rate < 950)
+          slow.push_back($sformatf("bank %0d took %0d lines per 1000 cycles from %s, below 950", b, rate, source));
+        if (worst < 0 || rate < worst)
+          worst = rate;
+      end
+
+    // Print the figure before failing, since the first error ends a Verilator run
+    $display("FIGURE bank_hit_lines_per_kcycle %0d", worst);
+    foreach (slow[k])
+      model.fail(slow[k]);
   endtask
 
   task automatic test_mixed();
@@ -1880,6 +1970,7 @@ module rlc_tb;
     int          pair;
     int          order;
     int          gap;
+    int          way_held;
     longint      start;
     logic [38:0] line_b;
     logic [38:0] line_l;
@@ -1895,14 +1986,19 @@ module rlc_tb;
     model.hold_fills = 1;
     if (book_request(key, 4) != 2 * pair + 1)
       model.fail($sformatf("bench fault: partner_race, bank %0d set %0d: B not booked into way %0d", bank, set, 2 * pair + 1));
+    set_reserved[key][2 * pair + 1] = 1'b1;
     model.request(0, line_b);
     model.wait_misses(line_b, 1, "partner_race: line B");
     void'(book_request(key, 2 * (1 - pair) + 1));
     model.request(1, turn);
     wait_answered(1, turn, "partner_race: hit in the other pair");
-    if (victim_way(key) != 2 * pair)
-      model.fail($sformatf("bench fault: partner_race, bank %0d set %0d: victim way %0d, expected %0d", bank, set,
-                           victim_way(key), 2 * pair));
+
+    // L's lookup may come before or after B's install, so L must take the even way either way
+    way_held = victim_way(key);
+    set_reserved[key] = 4'b0000;
+    if (way_held != 2 * pair || victim_way(key) != 2 * pair)
+      model.fail($sformatf("bench fault: partner_race, bank %0d set %0d: victim way %0d with B held and %0d after, expected %0d",
+                           bank, set, way_held, victim_way(key), 2 * pair));
     void'(book_request(key, 5));
 
     if (set < RACE_PAIRS) begin
@@ -1949,6 +2045,7 @@ module rlc_tb;
         set_misses[key][k] = 0;
       end
       set_way[key] = '{-1, -1, -1, -1};
+      set_reserved[key] = 4'b0000;
       set_tree[key] = 3'b000;
     end
 
@@ -2024,6 +2121,276 @@ module rlc_tb;
     end else begin
       $display("[%0.1f ns] partner_race: races not counted, because the checks inside the design are not built in", $realtime);
     end
+  endtask
+
+  // Every pending-fill entry of one bank taken while the link holds the fills
+
+  task automatic test_entries();
+    logic [38:0] lines [$];
+    bit          used [32];
+    int          entry;
+    longint      accepted;
+
+    $display("[%0.1f ns] entries: %0d lines of bank 1 missing with every fill held, PENDING_FILLS %0d", $realtime,
+             model.PENDING_FILLS + 12, model.PENDING_FILLS);
+    model.hold_fills = 1;
+    for (int k = 0; k < model.PENDING_FILLS + 12; k++) begin
+      lines.push_back(model.make_line(2'd1, k, 13000 + k));
+      model.request(k % 2, lines[k]);
+    end
+    wait_stall("entries: every entry taken", accepted);
+
+    // Each entry must carry exactly one miss request
+    used = '{default: 0};
+    foreach (model.misses[id]) begin
+      entry = id % 32;
+      if (id / 32 != 1 || entry >= model.PENDING_FILLS || used[entry])
+        model.fail($sformatf("entries: miss request with fill id %h while %0d fills are pending", id, model.misses.size()));
+      used[entry] = 1;
+    end
+    $display("[%0.1f ns] entries: %0d miss requests with the fills held", $realtime, model.misses.size());
+    if (model.misses.size() != model.PENDING_FILLS)
+      model.fail($sformatf("entries: bank 1 sent %0d miss requests with %0d lines missing and every fill held, expected %0d",
+                           model.misses.size(), lines.size(), model.PENDING_FILLS));
+
+    // Release the fills, then every line must be resident
+    model.hold_fills = 0;
+    model.release_all_fills(20);
+    model.wait_idle("entries: release");
+    foreach (lines[k])
+      model.request((k + 1) % 2, lines[k]);
+    model.wait_idle("entries: lines asked for again");
+    foreach (lines[k])
+      model.expect_misses(lines[k], 1, "entries: line of a full bank after its fill");
+  endtask
+
+  // Misses of one set pending together
+
+  // Miss on two or four lines of an empty set in consecutive cycles, release their fills gap cycles apart, and
+  // ask for each line again, which must hit
+  task automatic pending_together(input int bank, input int set, input int count, input int gap);
+    logic [38:0] lines [4];
+    longint      start;
+
+    for (int k = 0; k < count; k++)
+      lines[k] = model.make_line(2'(bank), set, 40000 + 4 * (128 * bank + set) + k);
+    start = model.cycle + 4;
+    for (int k = 0; k < count; k++)
+      model.request_at(k % 2, lines[k], start + k);
+    for (int k = 0; k < count; k++)
+      model.wait_misses(lines[k], 1, "set_overlap: miss");
+    start = model.cycle + 4;
+    for (int k = 0; k < count; k++)
+      void'(model.release_fill(lines[k], start + k * gap));
+    for (int k = 0; k < count; k++)
+      wait_answered(k % 2, lines[k], "set_overlap: answer");
+    for (int k = 0; k < count; k++)
+      model.request((k + 1) % 2, lines[k]);
+    for (int k = 0; k < count; k++)
+      wait_answered((k + 1) % 2, lines[k], "set_overlap: line asked for again");
+    for (int k = 0; k < count; k++)
+      model.expect_misses(lines[k], 1, $sformatf("set_overlap: bank %0d set %0d, line %0d of %0d pending together, fills %0d cycles apart",
+                                                 bank, set, k, count, gap));
+  endtask
+
+  // Book a request whose fill is held, so that a miss keeps its way reserved until the install
+  function automatic int book_held(input int key, input int pick);
+    bit miss;
+    int way;
+    miss = way_of(key, pick) < 0;
+    way = book_request(key, pick);
+    if (miss)
+      set_reserved[key][way] = 1'b1;
+    return way;
+  endfunction
+
+  // Send one request in the set of every bank, with the fill held, and wait until each is decided
+  task automatic overlap_step(input int set, input int pick, input int expected, input string what);
+    int  key;
+    int  way;
+    bit  miss [4];
+    model.hold_fills = 1;
+    for (int b = 0; b < 4; b++) begin
+      key = 128 * b + set;
+      miss[b] = way_of(key, pick) < 0;
+      way = book_held(key, pick);
+      if (expected >= 0 && way != expected)
+        model.fail($sformatf("bench fault: set_overlap, bank %0d set %0d, %s booked into way %0d, expected %0d", b, set,
+                             what, way, expected));
+      model.request(b % 2, set_line[key][pick]);
+    end
+    for (int b = 0; b < 4; b++) begin
+      key = 128 * b + set;
+      if (miss[b])
+        model.wait_misses(set_line[key][pick], set_misses[key][pick], $sformatf("set_overlap: %s", what));
+      else
+        wait_answered(b % 2, set_line[key][pick], $sformatf("set_overlap: %s", what));
+    end
+  endtask
+
+  // Release the held fills of the set in every bank in the given order, and end the reservations
+  task automatic overlap_release(input int set, input int picks [$]);
+    int key;
+    foreach (picks[n])
+      for (int b = 0; b < 4; b++) begin
+        key = 128 * b + set;
+        void'(model.release_fill(set_line[key][picks[n]], model.cycle + 4 + 8 * n + b));
+      end
+    model.wait_idle("set_overlap: releases");
+    for (int b = 0; b < 4; b++)
+      set_reserved[128 * b + set] = 4'b0000;
+  endtask
+
+  // Ask for every line of the set once more, one line at a time, and compare each line's miss count
+  task automatic overlap_check(input int set, input int lines);
+    int key;
+    model.hold_fills = 0;
+    for (int pick = 0; pick < lines; pick++) begin
+      for (int b = 0; b < 4; b++) begin
+        key = 128 * b + set;
+        void'(book_request(key, pick));
+        model.request((b + 1) % 2, set_line[key][pick]);
+      end
+      model.wait_idle("set_overlap: lines asked for again");
+    end
+    for (int b = 0; b < 4; b++) begin
+      key = 128 * b + set;
+      for (int pick = 0; pick < lines; pick++)
+        model.expect_misses(set_line[key][pick], set_misses[key][pick],
+                            $sformatf("set_overlap: bank %0d set %0d, line %0d (ways hold %0d %0d %0d %0d)", b, set, pick,
+                                      set_way[key][0], set_way[key][1], set_way[key][2], set_way[key][3]));
+    end
+  endtask
+
+  task automatic overlap_set_up(input int set, input int lines);
+    int key;
+    for (int b = 0; b < 4; b++) begin
+      key = 128 * b + set;
+      for (int k = 0; k < lines; k++) begin
+        set_line[key][k] = model.make_line(2'(b), set, 41000 + SET_SLOTS * key + k);
+        set_misses[key][k] = 0;
+      end
+      set_way[key] = '{-1, -1, -1, -1};
+      set_reserved[key] = 4'b0000;
+      set_tree[key] = 3'b000;
+    end
+  endtask
+
+  task automatic test_set_overlap();
+    logic [38:0] other;
+
+    $display("[%0.1f ns] set_overlap: flush, then two and four misses of one set pending together", $realtime);
+    model.ring_write(REG_CONTROL, 32'h1, "set_overlap: flush");
+    model.wait_idle("set_overlap: flush");
+
+    // Hold a miss in set 127 of the bank, whose reserved way 0 must not count in the other sets
+    model.hold_fills = 1;
+    for (int b = 0; b < 4; b++) begin
+      other = model.make_line(2'(b), 127, 40900 + b);
+      model.request(0, other);
+      model.wait_misses(other, 1, "set_overlap: miss in another set");
+      for (int gap = 0; gap <= 12; gap++) begin
+        pending_together(b, gap, 2, gap);
+        pending_together(b, 13 + gap, 4, gap);
+      end
+      void'(model.release_fill(other, model.cycle + 2));
+      wait_answered(0, other, "set_overlap: miss in another set");
+    end
+    model.hold_fills = 0;
+    model.wait_idle("set_overlap: pairs and quads");
+
+    // Fill set 40, then turn the tree back onto reserved ways
+    $display("[%0.1f ns] set_overlap: pseudo-LRU way beside reserved ways", $realtime);
+    overlap_set_up(40, 9);
+    for (int k = 0; k < 4; k++)
+      overlap_step(40, k, k, "line of an empty way");
+    overlap_release(40, '{0, 1, 2, 3});
+    overlap_step(40, 4, 0, "P, the pseudo-LRU way");
+    overlap_step(40, 1, -1, "hit on way 1");
+    overlap_step(40, 2, -1, "hit on way 2");
+    overlap_step(40, 5, 1, "Q, beside P's reserved way");
+    overlap_step(40, 3, -1, "hit on way 3");
+    overlap_step(40, 6, 2, "S, in the other half from P and Q");
+    overlap_step(40, 7, 3, "T, in the other half from P and Q");
+    overlap_step(40, 8, 0, "U, with every way reserved");
+    overlap_release(40, '{4, 5, 6, 7, 8});
+    overlap_check(40, 9);
+
+    // A marked fill reserves no way: P is invalidated while held, and Q takes its way
+    $display("[%0.1f ns] set_overlap: way of an invalidated pending fill", $realtime);
+    overlap_set_up(41, 6);
+    for (int k = 0; k < 4; k++)
+      overlap_step(41, k, k, "line of an empty way");
+    overlap_release(41, '{0, 1, 2, 3});
+    overlap_step(41, 4, 0, "P, the pseudo-LRU way");
+    for (int b = 0; b < 4; b++) begin
+      model.invalidate(set_line[128 * b + 41][4]);
+      set_way[128 * b + 41][0] = 0;
+      set_reserved[128 * b + 41] = 4'b0000;
+    end
+    model.wait_acks("set_overlap: invalidation of P");
+    overlap_step(41, 1, -1, "hit on way 1");
+    overlap_step(41, 2, -1, "hit on way 2");
+    overlap_step(41, 5, 0, "Q, in the way of the invalidated P");
+    overlap_release(41, '{4, 5});
+    overlap_check(41, 6);
+
+    // An installed fill reserves no way while it answers: Q misses during P's answers and takes P's way
+    $display("[%0.1f ns] set_overlap: way of an installed fill that still answers", $realtime);
+    overlap_set_up(42, 6);
+    for (int k = 0; k < 4; k++)
+      overlap_step(42, k, k, "line of an empty way");
+    overlap_release(42, '{0, 1, 2, 3});
+    overlap_step(42, 4, 0, "P, the pseudo-LRU way");
+    overlap_step(42, 1, -1, "hit on way 1");
+    overlap_step(42, 2, -1, "hit on way 2");
+    for (int b = 0; b < 4; b++)
+      answering_victim(b, 42);
+    overlap_check(42, 6);
+  endtask
+
+  // Merge many targets onto P, release its fill, and look Q up as soon as P's first answer is out
+  task automatic answering_victim(input int bank, input int set);
+    logic [38:0] line_p;
+    logic [38:0] line_q;
+    int          key;
+    int          open;
+    int          open_at_miss;
+    int          waited;
+
+    key = 128 * bank + set;
+    line_p = set_line[key][4];
+    line_q = set_line[key][5];
+    for (int r = 0; r < 40; r++)
+      model.request(r % 2, line_p);
+    while (model.send_queue[0].size() != 0 || model.send_queue[1].size() != 0)
+      model.wait_cycles(1);
+    model.wait_cycles(20);
+
+    // Wait for P's first answer, which follows its install
+    open = open_requests(0, line_p) + open_requests(1, line_p);
+    void'(model.release_fill(line_p, model.cycle + 2));
+    waited = 0;
+    while (open_requests(0, line_p) + open_requests(1, line_p) == open && waited < 200) begin
+      model.wait_cycles(1);
+      waited++;
+    end
+    set_reserved[key] = 4'b0000;
+    if (book_held(key, 5) != 0)
+      model.fail($sformatf("bench fault: set_overlap, bank %0d set %0d, Q not booked into way 0", bank, set));
+    model.request(bank % 2, line_q);
+    model.wait_misses(line_q, 1, "set_overlap: Q during P's answers");
+    open_at_miss = open_requests(0, line_p) + open_requests(1, line_p);
+    $display("[%0.1f ns] set_overlap: bank %0d, %0d of P's %0d targets open at Q's miss request", $realtime, bank,
+             open_at_miss, open);
+    if (open_at_miss <= POOL_LINES + 2)
+      model.fail($sformatf("bench fault: set_overlap, bank %0d, only %0d targets of P open at Q's miss request", bank,
+                           open_at_miss));
+    void'(model.release_fill(line_q, model.cycle + 2));
+    wait_answered(0, line_p, "set_overlap: answers of P");
+    wait_answered(1, line_p, "set_overlap: answers of P");
+    wait_answered(bank % 2, line_q, "set_overlap: answer of Q");
+    set_reserved[key] = 4'b0000;
   endtask
 
 endmodule

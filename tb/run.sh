@@ -10,6 +10,7 @@ runs=${RUNS:-}
 build=${BUILD:-build/tb}
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-1.0}
+pending_fills=${PENDING_FILLS:-}
 cell_models=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 mkdir -p "$build/logs"
 
@@ -37,8 +38,18 @@ EOF
 
 [ -f "$cell_models" ] || { echo "clock gate cell model $cell_models not found"; exit 1; }
 
+# Replace the endpoint's configuration package when another PENDING_FILLS is asked for
+if [ -n "$pending_fills" ]; then
+  package=rtl/common/rlc_config_pkg.sv
+  sed "s/localparam int PENDING_FILLS = [0-9]*;/localparam int PENDING_FILLS = $pending_fills;/" "$package" \
+    > "$build/rlc_config_pkg.sv"
+  grep -q "PENDING_FILLS = $pending_fills;" "$build/rlc_config_pkg.sv" || { echo "no PENDING_FILLS in $package"; exit 1; }
+  grep -qx "$package" "$build/files.f" || { echo "$package is not in the bench's files"; exit 1; }
+  sed -i "s|^$package\$|$build/rlc_config_pkg.sv|" "$build/files.f"
+fi
+
 # Build once, with the checks bound inside the design unless INSIDE_CHECKS=0 (for a netlist)
-echo "building $(cat "$build/top.txt") from $design, inside checks $inside_checks"
+echo "building $(cat "$build/top.txt") from $design, inside checks $inside_checks, PENDING_FILLS ${pending_fills:-default}"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$jobs" \
   --top-module "$(cat "$build/top.txt")" -f "$build/files.f" -v "$cell_models" \

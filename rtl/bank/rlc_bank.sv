@@ -1,7 +1,7 @@
 // Cache bank partition
 
 module rlc_bank #(
-  parameter int PENDING_FILLS = 24
+  parameter int PENDING_FILLS = rlc_config_pkg::PENDING_FILLS
 ) (
   input  logic                             core_clk,
   input  logic                             core_rst_n,

@@ -1,10 +1,10 @@
 // Remote-line cache endpoint
 
 module rlc_top #(
-  parameter int PENDING_FILLS = 24,
   parameter int CLIENT_CREDITS = 8,
   parameter int INV_CREDITS = 8,
   parameter int RING_NODE = 0,
+  localparam int PENDING_FILLS = rlc_config_pkg::PENDING_FILLS,
   localparam int ENTRY_BITS = $clog2(PENDING_FILLS),
   localparam int FILL_ID_BITS = ENTRY_BITS + 2,
   localparam int SCAN_CHAINS = 105
@@ -249,9 +249,7 @@ module rlc_top #(
   );
 
   // Banks
-  rlc_bank #(
-    .PENDING_FILLS (PENDING_FILLS)
-  ) u_bank_0 (
+  rlc_bank u_bank_0 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[0]),
     .scan_en           (scan_en),
@@ -285,9 +283,7 @@ module rlc_top #(
     .flush             (bank_flush[0])
   );
 
-  rlc_bank #(
-    .PENDING_FILLS (PENDING_FILLS)
-  ) u_bank_1 (
+  rlc_bank u_bank_1 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[1]),
     .scan_en           (scan_en),
@@ -321,9 +317,7 @@ module rlc_top #(
     .flush             (bank_flush[1])
   );
 
-  rlc_bank #(
-    .PENDING_FILLS (PENDING_FILLS)
-  ) u_bank_2 (
+  rlc_bank u_bank_2 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[2]),
     .scan_en           (scan_en),
@@ -357,9 +351,7 @@ module rlc_top #(
     .flush             (bank_flush[2])
   );
 
-  rlc_bank #(
-    .PENDING_FILLS (PENDING_FILLS)
-  ) u_bank_3 (
+  rlc_bank u_bank_3 (
     .core_clk          (core_clk),
     .core_rst_n        (bank_rst_n[3]),
     .scan_en           (scan_en),
