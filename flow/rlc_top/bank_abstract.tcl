@@ -86,7 +86,7 @@ foreach name {M4 M5} {
         foreach pin $pins {
             lassign $pin left right top owner term
             if {$owner eq $net && $x0 >= $left - 24 && $x1 <= $right + 24} {
-                if {$y1 > $top} { lappend ::pin_extensions($term) [list $name $x0 [expr {max($y0, $top)}] $x1 $y1] }
+                if {$y1 > $top} { lappend ::pin_extensions($term) [list $name $x0 [expr {max($y0, $top)}] $x1 $y1 $top] }
                 return
             }
         }
@@ -139,19 +139,25 @@ foreach name {M4 M5} {
     puts "Bank abstract: [llength $boxes] $name obstruction boxes, the port edges opened to the bank's own shapes"
 }
 
-# Add the own-net shapes over each pin to its port
+# Add the own-net shapes over each pin to its port, as far as they run on unbroken from the pin
+# A piece beyond a break joins the pin's wire through another layer inside the bank, and stays under the bank's
+# obstruction: as part of the pin, the top's router reached rsp_data[251] of each south bank there, 12 um into the
+# bank, and shorted its wire with the bank's own M6.
 set extended 0
 foreach term [lsort [array names pin_extensions]] {
     set lines {}
-    foreach part $pin_extensions($term) {
+    set reach [lindex $pin_extensions($term) 0 5]
+    foreach part [lsort -integer -index 2 $pin_extensions($term)] {
         lassign $part layer x0 y0 x1 y1
+        if {$y0 > $reach} break
+        set reach [expr {max($reach, $y1)}]
+        incr extended
         lappend lines "      LAYER $layer ;" [format "        RECT  %s %s %s %s ;" [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
     }
     set close "\n    END\n  END [string map {[ \\[ ] \\]} $term]\n"
     if {[regsub $close $text "\n[string map {\\ \\\\ & \\&} [join $lines \n]]&" text] != 1} {
         utl::error FLW 955 "the abstract has no single port of pin $term to extend"
     }
-    incr extended [llength $pin_extensions($term)]
 }
 puts "Bank abstract: $extended own-net shapes over [array size pin_extensions] pins added to their ports"
 

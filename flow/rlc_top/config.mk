@@ -46,11 +46,12 @@ export MACRO_ROWS_HALO_Y = 0.54
 # Crossbar slices under the west banks' slices
 export TOP_SLICE_MEMBERS = {u_pool_\d\.u_slice_(\d)\.} {u_response_\d\.u_response\.data_out\[(\d+)\]}
 export TOP_SLICE_BITS = 128
-export TOP_SLICE_WIDTH = 48.0
+export TOP_SLICE_WIDTH = 52.0
 export TOP_CORRIDOR = 36.0
 export TOP_MIDWAY_MEMBERS = u_midway_(\d)\.
 export TOP_MIDWAY_WIDTH = 16.0
 export TOP_MIDWAY_HEIGHT = 24.0
+export TOP_FENCE_STRIP = 3.0
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

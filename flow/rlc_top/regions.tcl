@@ -152,3 +152,23 @@ namespace eval top {
             $bank [llength [dict get $members $bank]] [microns $left] [microns $right] $low [expr {$low + $height}]]
     }
 }
+
+# Keep a strip free of cells along each fence's corridor edge
+# Every select line of the four pools and each east pool's line bus enter the fences from the corridor. With the
+# corridor's cells against the fence edge, the wires that turn into the fence there met the cells' pins on M2 to M4,
+# and the router left its faults in those rows. A strip on the corridor side gives them room to spread. The strips
+# are soft, since the tap cells stand in them, so only global placement keeps out of them.
+namespace eval top {
+    set strip [expr {round($::env(TOP_FENCE_STRIP) * $dbu)}]
+    set centre [expr {round(($spine_bottom + $spine_top) / 2 * $dbu)}]
+    set half [expr {round($::env(TOP_CORRIDOR) / 2 * $dbu)}]
+    foreach slice [lsort -integer [dict keys $slices]] {
+        set xs [lsort -integer [dict get $slices $slice]]
+        set right [lindex $xs end]
+        set left [expr {$right - $width}]
+        foreach low [list [expr {$centre - $half}] [expr {$centre + $half - $strip}]] {
+            [odb::dbBlockage_create $block $left $low $right [expr {$low + $strip}]] setSoft
+        }
+    }
+    puts [format "Regions: strips of %.1f um kept free along the corridor edges of the four fences" [microns $strip]]
+}

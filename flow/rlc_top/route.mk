@@ -21,6 +21,10 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
+# Global routing ends with about 500 edges over the derated capacity in the corridor under slice 2, none of them
+# short of real tracks, and detailed routing leaves no fault there (run 033). The flow goes on to the detailed
+# router even where an edge is short of real tracks, so that the router's faults decide.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_route.tcl
 
