@@ -32,8 +32,8 @@ test or run that covers it. Bench runs are named as in
        A 4-input, 2-output switch read head first saturates at 87.5% a
        port, below 1,900 lines per 1,000 cycles.
      - high
-     - A line pool for each bank, read in age order for each client, six
-       lines deep.
+     - A line pool for each bank, read in age order for each client, nine
+       lines deep (R6).
      - bench ``test=workload``, figure ``hit_lines_per_kcycle``
    * - R3
      - A crossbar lumped at the west end makes its east edge the busiest
@@ -56,18 +56,26 @@ test or run that covers it. Bench runs are named as in
        read-modify-write of two cycles, need every bank's tag port.
      - medium
      - The victim is chosen at allocation and the entry keeps the partner
-       tag of its SRAM word, so an install is one write. The first target
-       of each entry is kept in flops.
-     - pipeline model, hazard 5; bench ``test=mixed``
+       tag of its SRAM word, so an install is one write. The way that a
+       pending fill has chosen is reserved until the fill installs or is
+       marked, so up to four misses of one set that are pending together
+       take different ways. The first target of each entry is kept in
+       flops.
+     - pipeline model, hazard 5; bench ``test=mixed``; bench
+       ``test=set_overlap``
    * - R6
-     - A bank that streams one line a cycle needs as many pool lines as
-       its credit loop is long, about 12,700 flops over four banks, which
-       the top's estimate leaves out.
+     - A bank that streams one line a cycle needs as many response credits
+       and pool lines as its credit loop is long. A credit reserved at T
+       returns after its line leaves the pool, 8 cycles later on the west
+       pair and 9 on the east pair, so four pools of nine 512-bit lines
+       hold 18,432 flip-flops, which the top's estimate leaves out.
      - medium
-     - Pools sized from the loop, no midway registers on credit returns,
-       and the top's planned size corrected from the first synthesis.
-     - top synthesis, runs 005 and 009 (12,844 pool flip-flops);
-       bench ``test=workload``
+     - Every bank holds 9 response credits and the crossbar keeps 9 lines
+       for each bank, no midway registers on credit returns, and the top's
+       planned size corrected.
+     - the one-bank hit streams of bench ``test=workload`` (figure
+       ``bank_hit_lines_per_kcycle``); the top's
+       synthesis of run 033 (27,617 flip-flops)
    * - R7
      - A serial fill handshake of 6 to 8 cycles with one request in flight
        a bank installs only 0.58 fills a cycle.
@@ -83,7 +91,8 @@ test or run that covers it. Bench runs are named as in
      - An expected-fill bit for each slot, a dropped fill counted in
        ``ERROR``, and the id width derived from ``PENDING_FILLS``, which stays
        within 24 to 32.
-     - bench ``test=ring``
+     - bench ``test=ring``; ``test=entries`` of ``make
+       bench-pending-fills-32``
    * - R9
      - With a gate enabled by the allocation write alone, entries keep a
        random valid state after power-up or scan shift.

@@ -111,8 +111,8 @@ Ports                                                          Clock         fun
 =============================================================  ============  ==========  ==========
 ``clientN_*``                                                  ``core_clk``  400         400
 ``link_*``                                                     ``core_clk``  500         500
-``scan_en``, ``scan_in`` and ``scan_out`` but chain 31         ``core_clk``  400         5,000
-``scan_in[31]``, ``scan_out[31]``                              ``ring_clk``  400         5,000
+``scan_en``, ``scan_in`` and ``scan_out`` but chain 40         ``core_clk``  400         5,000
+``scan_in[40]``, ``scan_out[40]``                              ``ring_clk``  400         5,000
 ``ring_in_valid``, ``ring_in_data``, ``ring_out_*``            ``ring_clk``  4,000       4,000
 =============================================================  ============  ==========  ==========
 
@@ -149,10 +149,10 @@ between M4 and M6, each 0.5 um long.
 =====  ========================================================================  =========
 Edge   Port groups, in order                                                     Layers
 =====  ========================================================================  =========
-West   from south to north: the scan chains of the south banks (80 to 95, then   M4, M6
-       48 to 63), client 1, the top's own chains 0 to 31 and ``scan_en``, the
-       ring (``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``),
-       client 0, the scan chains of the north banks (32 to 47, then 64 to 79)
+West   from south to north: the scan chains of the south banks (89 to 104,      M4, M6
+       then 57 to 72), client 1, the top's own chains 0 to 40 and ``scan_en``,
+       the ring (``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``),
+       client 0, the scan chains of the north banks (41 to 56, then 73 to 88)
 East   from south to north: misses (``link_miss_*``), acknowledges               M4, M6
        (``link_ack_*``), fills (``link_fill_*``), invalidations
        (``link_inv_*``, with ``link_inv_credit`` first)
@@ -272,23 +272,22 @@ end.
 ===========  ==================  ===========  =============================================
 Chains       Flops               Clock        Length
 ===========  ==================  ===========  =============================================
-0 to 30      the top's own       core_clk     676 or 677 (runs/007)
-31           the ring clock's    ring_clk     175 (runs/007)
-32 to 47     ``u_bank_0``        core_clk     493 or 494 (runs/008), chains 0 to 15 of the bank
-48 to 63     ``u_bank_1``        core_clk     the same
-64 to 79     ``u_bank_2``        core_clk     the same
-80 to 95     ``u_bank_3``        core_clk     the same
+0 to 39      the top's own       core_clk     685 or 686 (runs/033)
+40           the ring clock's    ring_clk     175 (runs/033)
+41 to 56     ``u_bank_0``        core_clk     493 or 494 (runs/033), chains 0 to 15 of the bank
+57 to 72     ``u_bank_1``        core_clk     the same
+73 to 88     ``u_bank_2``        core_clk     the same
+89 to 104    ``u_bank_3``        core_clk     the same
 ===========  ==================  ===========  =============================================
 
 No chain holds more than 700 flops, mixes the clocks, or starts or ends on a
 synchronizer. The synchronizer stages and the reset stages that clear with
-the pin are not in any chain. The reset stages left the top's chains after
-runs/007 (runs/021), so those chains are now a few flops shorter, and the
-hand-off's scan chain files give the exact length of each. A bank chain passes through the top without a
+the pin are not in any chain. The hand-off's scan chain files give the exact
+length of each chain. A bank chain passes through the top without a
 register, and every top scan input has a port buffer. The ring chain's two
 ports take their budgets from ``ring_clk``. The order of each chain, with
 the polarity that each flop stores, is in the hand-off's scan chain files.
-The top's file lists chains 0 to 31, and the bank's file lists chains 0 to 15
+The top's file lists chains 0 to 40, and the bank's file lists chains 0 to 15
 of every bank copy.
 
 Hand-off
@@ -356,7 +355,7 @@ stage that makes the file first.
      - pin order
      - ``make handoff``, from the final DEF
    * - ``rlc_top/rlc_top_scan_chains.txt``
-     - scan chain order of chains 0 to 31
+     - scan chain order of chains 0 to 40
      - ``make top-place``
    * - ``eco/``
      - the kit-update and ECO scripts named in ``HANDOFF_ECO_SCRIPTS``

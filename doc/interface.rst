@@ -17,7 +17,9 @@ Parameters
 ============================  =======  ===========================================
 Name                          Value    Meaning
 ============================  =======  ===========================================
-``PENDING_FILLS``             24       pending fills per bank (range 24 to 32)
+``PENDING_FILLS``             24       pending fills per bank (range 24 to 32), set in
+                                       ``rtl/common/rlc_config_pkg.sv`` for the top
+                                       and the banks
 ``ENTRY_BITS``                5        ``$clog2(PENDING_FILLS)``
 ``FILL_ID_BITS``              7        bank (2 bits) and entry
 ``CLIENT_CREDITS``            8        request credits granted to each client

@@ -114,8 +114,16 @@ request                       up to 8    top's bank request queue
 invalidation                  4          top's invalidation router
 fill                          4          landing-buffer read scheduler
 miss                          2          bank
-response                      6          bank
+response                      9          bank
 ============================  =========  ==================================
+
+A lookup or an answer reserves a response credit at T, and the credit comes
+back to the bank after its line has left the crossbar's line pool. This loop
+takes 8 cycles for the west pair and 9 for the east pair, whose responses pass
+the midway register. A bank streams one line a cycle when it holds as many
+response credits as its loop has cycles. Every bank holds 9, because the bank
+is hardened once, and the crossbar keeps a pool of 9 lines for each bank, one
+for each credit.
 
 Units
 ~~~~~
@@ -178,29 +186,46 @@ is *marked* by an invalidation or flush that matches it, and *installed* once
 its install has written the tag word. A lookup merges only onto a live entry
 that is neither marked nor installed. A tag hit takes priority over a match.
 
-==========================  =========================================================
-Rule                        Reason
-==========================  =========================================================
-The victim way is chosen    So that an install is one tag SRAM write. It is the first
-at allocation               invalid way, else the pseudo-LRU way, and the allocation
-                            touches it.
-Partner tags are refreshed  When an install writes a tag word, each live entry whose
-                            victim is the other way of that word takes the new tag. An
-                            allocation in C also takes the tag of an install in T to
-                            the same word. The bank reads an install's entry the cycle
-                            before T, so that read also takes the tag of the install
-                            then in T.
-Install writes at T         The only tag SRAM write. The data write follows at C, the
-                            stage where lookups read, so a lookup in C of the old line
-                            still reads the old data.
-Invalidation in C cancels   A match of the invalidation in C with the install in T
-the install in T            cancels the tag write, the valid bit and the data write.
-Merge only before install   After the install, lookups see the tag. A lookup that
-                            matches an installed entry but misses the tags (the line
-                            was evicted or invalidated) allocates a new entry.
-Answers in a row            An answer that reads the target store blocks the next one
-                            of the same entry for one cycle.
-==========================  =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 60
+
+   * - Rule
+     - Reason
+   * - The victim way is chosen at allocation
+     - So that an install is one tag SRAM write. The allocation takes the
+       first way that is neither valid nor reserved, and the way that the
+       install in T writes counts as valid. Else it follows the pseudo-LRU
+       bits, turning away from a half whose two ways are both reserved and
+       then from a reserved way within the half. With all four ways
+       reserved it takes the plain pseudo-LRU way. The allocation touches
+       the way that it takes.
+   * - A way is reserved for a pending fill
+     - A way is reserved while a live entry of the same set that is
+       neither marked nor installed has it as victim, because that entry's
+       install will write it. A marked entry writes no tag, so its way is
+       not reserved.
+   * - Partner tags are refreshed
+     - When an install writes a tag word, each live entry whose
+       victim is the other way of that word takes the new tag. An
+       allocation in C also takes the tag of an install in T to
+       the same word. The bank reads an install's entry the cycle
+       before T, so that read also takes the tag of the install
+       then in T.
+   * - Install writes at T
+     - The only tag SRAM write. The data write follows at C, the
+       stage where lookups read, so a lookup in C of the old line
+       still reads the old data.
+   * - Invalidation in C cancels the install in T
+     - A match of the invalidation in C with the install in T
+       cancels the tag write, the valid bit and the data write.
+   * - Merge only before install
+     - After the install, lookups see the tag. A lookup that
+       matches an installed entry but misses the tags (the line
+       was evicted or invalidated) allocates a new entry.
+   * - Answers in a row
+     - An answer that reads the target store blocks the next one
+       of the same entry for one cycle.
 
 Credits and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +247,7 @@ Client interface          port registers, an input FIFO of ``CLIENT_CREDITS`` fo
                           each client, the bank hash
 Bank request queues       one for each bank, 8 deep, two writes and one read a cycle,
                           sending while it holds bank request credits
-Response crossbar         a line pool of 6 lines for each bank, read in age order for
+Response crossbar         a line pool of 9 lines for each bank, read in age order for
                           each client, one line a cycle to each client, in four
                           128-bit slices
 Link interface            miss queues and a 4-to-1 miss arbiter, invalidation router
@@ -249,16 +274,20 @@ Cell count
 
 The specification estimates about 120,000 placed cells. The first estimate of
 the top's own logic (16,000 cells) left out the line pools of the response
-crossbar, which hold six 512-bit lines for each bank (about 12,700 flip-flops).
-The first synthesis of the top (run 001) counted 47,010 cells of its own logic,
-21,121 of them flip-flops, so the corrected plan is 4 x 26,000 + 47,000 =
-151,000 logic cells, without buffers, clock cells, fill, taps and decaps. The
-top's synthesized logic stays under its bar of 48,000 (1.5 x 32,000).
+crossbar, which hold nine 512-bit lines for each bank (18,432 data flip-flops
+in the four pools). The first synthesis of the top (run 001) had pools of six
+lines and counted 47,010 cells of its own logic, 21,121 of them flip-flops.
+Three more lines in each pool add 6,144 data flip-flops. The top's synthesis
+with pools of nine lines (run 033) counts 54,297 cells of its own, 27,617 of
+them flip-flops, so the corrected plan is 4 x 26,000 + 54,000 = 158,000 logic
+cells, without buffers, clock cells, fill, taps and decaps. The top is over
+its bar of 48,000 synthesized cells (1.5 x 32,000), which comes from the
+estimate that leaves out the pools, and ``signoff/pending`` lists it.
 
-The placed design of run 028 (commit ``bc3c802``) counts as follows
-(``scripts/design_cells.py`` on both final DEFs before the ECO). Logic holds
-every standard cell but buffers (``BUF*``, the ``HB*`` delay cells) and
-clock cells (clock gates and the tree's buffers). Fill, tap and decap cells
+The placed design of run 028 (commit ``bc3c802``, pools of six lines) counts
+as follows (``scripts/design_cells.py`` on both final DEFs before the ECO).
+Logic holds every standard cell but buffers (``BUF*``, the ``HB*`` delay cells)
+and clock cells (clock gates and the tree's buffers). Fill, tap and decap cells
 are not counted.
 
 =====================  ========  ==========  ========  =========
@@ -271,12 +300,12 @@ Placed standard cells  33,214    132,856     92,529    225,385
 =====================  ========  ==========  ========  =========
 
 After the ECO the bank holds 20 more buffers (225,465 in the design). The
-logic is within 3% of the corrected plan. Of the top's buffers in run 023
-(46,700, on the top before the register files' straps of run 027), 17,926
-repaired slew on long wires, 17,898 padded hold (9,683 of them after the
-clock tree, most on the shift paths between neighbouring scan flops), 8,014
-came from setup repair, 1,652 buffered the ports and 1,024 tapped the fill
-bus; run 028's were not broken down.
+logic is within 3% of the plan for pools of six lines (151,000). Of the top's
+buffers in run 023 (46,700, on the top before the register files' straps of
+run 027), 17,926 repaired slew on long wires, 17,898 padded hold (9,683 of them
+after the clock tree, most on the shift paths between neighbouring scan flops),
+8,014 came from setup repair, 1,652 buffered the ports and 1,024 tapped the
+fill bus; run 028's were not broken down.
 
 Memories
 --------

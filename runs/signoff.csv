@@ -1,23 +1,24 @@
 name,figure,value
+rlc_bank,bench_bank_hit_lines_per_kcycle,1000
 rlc_bank,bench_fill_installs_per_kcycle,1000
 rlc_bank,bench_hit_latency_cycles,9
-rlc_bank,bench_hit_lines_per_kcycle,1948
-rlc_bank,bench_mixed_fill_installs_per_kcycle,843
-rlc_bank,bench_mixed_hit_lines_per_kcycle,866
-rlc_bank,bench_one_bank_acknowledge_cycles,16
-rlc_bank,bench_one_bank_request_credit_cycles,64
-rlc_bank,cell_area_um2,5435.86
+rlc_bank,bench_hit_lines_per_kcycle,1997
+rlc_bank,bench_mixed_fill_installs_per_kcycle,920
+rlc_bank,bench_mixed_hit_lines_per_kcycle,888
+rlc_bank,bench_one_bank_acknowledge_cycles,27
+rlc_bank,bench_one_bank_request_credit_cycles,60
+rlc_bank,cell_area_um2,5497.8
 rlc_bank,core_area_um2,33592.3
 rlc_bank,die_area_um2,33592.3
 rlc_bank,excepted_endpoints,0
 rlc_bank,exceptions,2
-rlc_bank,hold_slack_ns,0.005541
+rlc_bank,hold_slack_ns,0.004829
 rlc_bank,period_ns,1
-rlc_bank,power_mw,75.0213
-rlc_bank,setup_slack_ns,0.006077
-rlc_bank,synth_cells,25065
-rlc_bank,timed_endpoints,35512
-rlc_bank,wire_length_um,294571
+rlc_bank,power_mw,73.3651
+rlc_bank,setup_slack_ns,0.008072
+rlc_bank,synth_cells,25206
+rlc_bank,timed_endpoints,35516
+rlc_bank,wire_length_um,295003
 rlc_bank_eco,bench_fill_installs_per_kcycle,1000
 rlc_bank_eco,bench_hit_latency_cycles,9
 rlc_bank_eco,bench_hit_lines_per_kcycle,1948
