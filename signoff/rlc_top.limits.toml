@@ -80,6 +80,11 @@ min = 950
 figure = "bench_bank_hit_lines_per_kcycle"
 min = 950
 
+# One invalidation a cycle into each bank, sustained by a stream of invalidations into that bank alone
+[[goal]]
+figure = "bench_bank_invalidations_per_kcycle"
+min = 950
+
 # Outline at RTL freeze: two partition widths and one channel of 10.368 um, by two partition heights and the spine
 [[goal]]
 figure = "die_area_um2"
