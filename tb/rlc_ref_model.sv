@@ -2,7 +2,7 @@
 
 module rlc_ref_model #(
   parameter int         CLIENT_CREDITS = 8,
-  parameter int         INV_CREDITS    = 8,
+  parameter int         INV_CREDITS    = 10,
   parameter int         PENDING_FILLS  = 24,
   parameter logic [5:0] RING_NODE      = 6'd0
 ) (

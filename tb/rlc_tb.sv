@@ -230,6 +230,7 @@ module rlc_tb;
       "ring_reset":  test_ring_reset();
       "workload":    test_workload();
       "bank_hits":   test_bank_hits();
+      "bank_invalidations": test_bank_invalidations();
       "mixed":       test_mixed();
       "one_bank":    test_one_bank();
       "replacement": test_replacement();
@@ -293,7 +294,7 @@ module rlc_tb;
         model.fill_delay_min = 40;
         model.fill_delay_max = 160;
       end
-      "workload", "mixed", "one_bank", "bank_hits": begin
+      "workload", "mixed", "one_bank", "bank_hits", "bank_invalidations": begin
         model.miss_credit_count = 8;
         model.fill_delay_min = 64;
         model.fill_delay_max = 64;
@@ -1551,9 +1552,14 @@ module rlc_tb;
       model.fail($sformatf("%s: bank %0d hit latency %0d cycles, expected %0d", what, bank, latency, expected));
   endfunction
 
+  // Lines of each bank's pool, one for each cycle of its response credit loop
+  function automatic int pool_lines(input int bank);
+    return (bank < 2) ? 6 : 7;
+  endfunction
+
   // Let one client use up its response credits and withhold them, so that lines of one bank wait in its pool.
-  // The bank still holds 9 - waiting response credits, and the other client's path is free, so a hit of the
-  // other client must come back in the idle hit latency.
+  // The bank still holds a response credit for each free pool line, and the other client's path is free, so a
+  // hit of the other client must come back in the idle hit latency.
   task automatic hit_beside_waiting_lines(input int bank, input int waiting, input int holder,
                                           input logic [38:0] lines [4]);
     int     probe;
@@ -1629,7 +1635,7 @@ module rlc_tb;
 
     // Hits beside lines of the same bank that wait in its pool for the other client
     for (int b = 0; b < 4; b++)
-      for (int waiting = 1; waiting <= 8; waiting++)
+      for (int waiting = 1; waiting < pool_lines(b); waiting++)
         hit_beside_waiting_lines(b, waiting, (b + waiting) % 2, lines);
 
     // Hits on both clients every cycle
@@ -1660,6 +1666,7 @@ module rlc_tb;
     $display("FIGURE fill_installs_per_kcycle %0d", fills / 4);
 
     test_bank_hits();
+    test_bank_invalidations();
   endtask
 
   // Stream hits into one bank at a time, first from one client and then from both. The bank takes one lookup a
@@ -1701,6 +1708,55 @@ module rlc_tb;
 
     // Print the figure before failing, since the first error ends a Verilator run
     $display("FIGURE bank_hit_lines_per_kcycle %0d", worst);
+    foreach (slow[k])
+      model.fail(slow[k]);
+  endtask
+
+  // Stream invalidations into one bank at a time, the link sending on each credit in the cycle after it arrives.
+  // Half of the lines are resident. The bank takes one invalidation a cycle, so every stream must keep the 950
+  // acknowledges per 1,000 cycles of the sign-off goal.
+  task automatic test_bank_invalidations();
+    logic [38:0] lines [32];
+    longint      acks_start;
+    int          rate;
+    int          worst;
+    int          next;
+    string       slow [$];
+
+    worst = -1;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 32; k++) begin
+        lines[k] = model.make_line(2'(b), 3 * k, 8100 + 64 * b + k);
+        if (k % 2 == 0)
+          model.request(k % 4 / 2, lines[k]);
+      end
+      model.wait_idle("resident lines for the invalidation stream");
+
+      // Keep the link's queue topped up, so that only its credits hold it back
+      next = 0;
+      acks_start = 0;
+      for (int cycle = 0; cycle < 4500; cycle++) begin
+        while (model.inv_queue.size() < 4) begin
+          model.invalidate(lines[next % 32]);
+          next++;
+        end
+        if (cycle == 500)
+          acks_start = model.acks_total;
+        model.wait_cycles(1);
+      end
+      rate = int'((model.acks_total - acks_start) / 4);
+      model.wait_acks("bank invalidation stream");
+      model.wait_idle("bank invalidation stream");
+      $display("[%0.1f ns] bank_invalidations: bank %0d, %0d acknowledges in 4000 cycles", $realtime, b,
+               model.acks_total - acks_start);
+      if (rate < 950)
+        slow.push_back($sformatf("bank %0d took %0d invalidations per 1000 cycles, below 950", b, rate));
+      if (worst < 0 || rate < worst)
+        worst = rate;
+    end
+
+    // Print the figure before failing, since the first error ends a Verilator run
+    $display("FIGURE bank_invalidations_per_kcycle %0d", worst);
     foreach (slow[k])
       model.fail(slow[k]);
   endtask

@@ -53,6 +53,9 @@ module rlc_bank #(
 
   localparam int ENTRY_BITS = $clog2(PENDING_FILLS);
 
+  // One invalidation credit for each cycle of its loop, from the grant to the issue that returns it
+  localparam int INVALIDATION_CREDITS = 5;
+
   // Bank input register
   logic                  in_req_valid;
   logic                  in_req_client;
@@ -185,7 +188,7 @@ module rlc_bank #(
 
   // Invalidation buffer
   rlc_bank_buffer #(
-    .DEPTH (4),
+    .DEPTH (INVALIDATION_CREDITS),
     .WIDTH (48)
   ) u_invalidation_buffer (
     .clk       (core_clk),
@@ -389,7 +392,8 @@ module rlc_bank #(
 
   // Credit logic
   rlc_bank_credits #(
-    .PENDING_FILLS (PENDING_FILLS)
+    .PENDING_FILLS        (PENDING_FILLS),
+    .INVALIDATION_CREDITS (INVALIDATION_CREDITS)
   ) u_credits (
     .clk                       (core_clk),
     .rst_n                     (rst_n),

@@ -25,6 +25,10 @@ module rlc_bank_buffer #(
   logic                    pop;
   logic [WIDTH-1:0]        slot [DEPTH];
 
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
+  endfunction
+
   // Offer the oldest entry, or the input register when empty
   assign empty = (count == '0);
   assign out_valid = !empty || in_valid;
@@ -43,10 +47,10 @@ module rlc_bank_buffer #(
       count <= '0;
     end else begin
       if (write) begin
-        tail <= tail + 1'b1;
+        tail <= advance(tail);
       end
       if (pop) begin
-        head <= head + 1'b1;
+        head <= advance(head);
       end
       count <= count + (POINTER_BITS + 1)'(write) - (POINTER_BITS + 1)'(pop);
     end
@@ -96,11 +100,6 @@ module rlc_bank_buffer #(
       assert (!(write && !pop && (count == (POINTER_BITS + 1)'(DEPTH))))
         else $error("buffer overrun");
     end
-  end
-
-  // Refuse a depth that the pointers cannot wrap
-  if (DEPTH != (1 << POINTER_BITS)) begin : g_depth_check
-    $error("buffer depth must be a power of two");
   end
 
 endmodule

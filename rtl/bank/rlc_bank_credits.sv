@@ -3,10 +3,10 @@
 module rlc_bank_credits #(
   parameter int PENDING_FILLS = 32,
   parameter int REQUEST_CREDITS = 8,
-  parameter int INVALIDATION_CREDITS = 4,
+  parameter int INVALIDATION_CREDITS = 5,
   parameter int FILL_CREDITS = 4,
-  // One for each line pool slot of the crossbar
-  parameter int RESPONSE_CREDITS = 9,
+  // The most line pool slots of the crossbar for one bank
+  parameter int RESPONSE_CREDITS = 7,
   parameter int TARGET_ROWS = 128
 ) (
   input  logic clk,
@@ -110,7 +110,8 @@ module rlc_bank_credits #(
     end
   end
 
-  assign response_credit_available = (response_credits != '0);
+  // Count a credit in the cycle it arrives, which takes one cycle off the loop
+  assign response_credit_available = (response_credits != '0) || rsp_credit;
 
   // Arm the checks once the reset has reached this unit, since the start state is random
   logic checks_armed;

@@ -2,7 +2,8 @@
 
 module rlc_credit_return #(
   parameter int CREDITS = 8,
-  parameter int RETURNS = 1
+  parameter int RETURNS = 1,
+  parameter bit PROMPT = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,12 +19,14 @@ module rlc_credit_return #(
   logic                 send;
 
   // Send one owed credit a cycle
+  // With PROMPT set, a credit returned in this cycle can be sent at once, which takes one cycle off the loop.
   always_comb begin
-    send = grant_enable && (owed != '0);
-    owed_next = owed - OWED_BITS'(send);
+    owed_next = owed;
     for (int i = 0; i < RETURNS; i++) begin
       owed_next = owed_next + OWED_BITS'(returned[i]);
     end
+    send = grant_enable && ((PROMPT ? owed_next : owed) != '0);
+    owed_next = owed_next - OWED_BITS'(send);
   end
 
   // Owe every credit after reset, so that the partner is granted all of them

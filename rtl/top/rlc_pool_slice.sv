@@ -1,7 +1,7 @@
 // Line pool slice
 
 module rlc_pool_slice #(
-  parameter int LINES = 9,
+  parameter int LINES = 6,
   parameter int WIDTH = 128
 ) (
   input  logic             clk,

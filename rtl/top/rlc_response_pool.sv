@@ -1,9 +1,7 @@
 // Response line pool
 
 module rlc_response_pool #(
-  // A line's credit returns to its bank nine cycles after the lookup that reserved it on the east pair,
-  // whose responses pass the midway register, and eight on the west pair
-  parameter int LINES = 9
+  parameter int LINES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -197,7 +195,8 @@ module rlc_response_pool #(
   // Return a credit for each line taken
   rlc_credit_return #(
     .CREDITS (LINES),
-    .RETURNS (1)
+    .RETURNS (1),
+    .PROMPT  (1'b1)
   ) u_credit (
     .clk          (clk),
     .rst_n        (rst_n),

@@ -2,7 +2,7 @@
 
 module rlc_top #(
   parameter int CLIENT_CREDITS = 8,
-  parameter int INV_CREDITS = 8,
+  parameter int INV_CREDITS = 10,
   parameter int RING_NODE = 0,
   localparam int PENDING_FILLS = rlc_config_pkg::PENDING_FILLS,
   localparam int ENTRY_BITS = $clog2(PENDING_FILLS),
@@ -424,7 +424,14 @@ module rlc_top #(
   );
 
   // Line pools
-  rlc_response_pool u_pool_0 (
+  // Each pool holds one line for each cycle of its bank's response credit loop, from the lookup that reserves the
+  // credit to the next lookup on it. The east pair's loop is one cycle longer, for the midway register.
+  localparam int WEST_POOL_LINES = 6;
+  localparam int EAST_POOL_LINES = 7;
+
+  rlc_response_pool #(
+    .LINES (WEST_POOL_LINES)
+  ) u_pool_0 (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -440,7 +447,9 @@ module rlc_top #(
     .rsp_credit   (bank_rsp_credit[0])
   );
 
-  rlc_response_pool u_pool_1 (
+  rlc_response_pool #(
+    .LINES (WEST_POOL_LINES)
+  ) u_pool_1 (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -456,7 +465,9 @@ module rlc_top #(
     .rsp_credit   (bank_rsp_credit[1])
   );
 
-  rlc_response_pool u_pool_2 (
+  rlc_response_pool #(
+    .LINES (EAST_POOL_LINES)
+  ) u_pool_2 (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -472,7 +483,9 @@ module rlc_top #(
     .rsp_credit   (bank_rsp_credit[2])
   );
 
-  rlc_response_pool u_pool_3 (
+  rlc_response_pool #(
+    .LINES (EAST_POOL_LINES)
+  ) u_pool_3 (
     .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
