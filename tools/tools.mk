@@ -18,6 +18,9 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init
 pnr_cts_args = -max_skew $(1)
 pnr_route_args = -droute_time_limit $(1) -verbose 1
 
+# Hook of the top's routing stage: setup and hold repair on extracted wires, with the layout tool's own command
+export TOP_ROUTE_REPAIR_TCL := $(abspath $(TOOLS_DIR))/route_repair.tcl
+
 # Simulation
 SIMULATE = poppy sim
 
