@@ -154,7 +154,7 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow
     flow/rlc_top/report_route.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/check_reserved.tcl \
-    flow/rlc_top/route_eco.tcl flow/rlc_bank/route_eco.tcl
+    $(TOP_ROUTE_REPAIR_TCL)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) flow/rlc_top/final_layers.tcl \
     $(BANK_RESULTS)/6_final.gds
 
@@ -200,7 +200,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	rm -f $@
 	@$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/route.log; exit 1; }
-	@grep -E "^Route ECO|Number of violations|Total wire length =" $(TOP_BUILD)/route.log | tail -5
+	@grep -E "^Route repair|Number of violations|Total wire length =" $(TOP_BUILD)/route.log | tail -5
 	@left=$$(grep -E "Number of violations" $(TOP_BUILD)/route.log | tail -1 | awk '{sub(/\.$$/, "", $$NF); print $$NF}'); \
 	    if [ "$$left" != "0" ]; then echo "detailed route: $$left violations left"; rm -f $@; exit 1; fi
 	@LAYOUT_DB=$@ $(PNR_SCRIPT) flow/rlc_top/check_reserved.tcl > $(TOP_BUILD)/reserved.log 2>&1; \

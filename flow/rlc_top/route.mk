@@ -28,10 +28,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/report_route.tcl
 
-# Hold repair on the routed wires
-# After routing, 45 endpoints missed hold at FF by up to 14 ps at sign-off, mostly input port registers.
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_eco.tcl
+# Setup and hold repair on the routed wires
+# After routing, 45 endpoints missed hold at FF by up to 14 ps at sign-off, mostly input port registers. Long
+# wires between the pairs, buffered at global route, took two to three times the delay of well-buffered upper
+# layers (run 034), so setup is repaired here too, with a margin for the kit update's ECO.
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
 export TOP_ROUTE_HOLD_MARGIN = 8
+export TOP_ROUTE_SETUP_MARGIN = 30
 
 # Final report and GDS, with the routed bank's GDS merged in
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
