@@ -32,8 +32,8 @@ test or run that covers it. Bench runs are named as in
        A 4-input, 2-output switch read head first saturates at 87.5% a
        port, below 1,900 lines per 1,000 cycles.
      - high
-     - A line pool for each bank, read in age order for each client, nine
-       lines deep (R6).
+     - A line pool for each bank, read in age order for each client, 6
+       lines deep for a west bank and 7 for an east bank (R6).
      - bench ``test=workload``, figure ``hit_lines_per_kcycle``
    * - R3
      - A crossbar lumped at the west end makes its east edge the busiest
@@ -65,17 +65,18 @@ test or run that covers it. Bench runs are named as in
        ``test=set_overlap``
    * - R6
      - A bank that streams one line a cycle needs as many response credits
-       and pool lines as its credit loop is long. A credit reserved at T
-       returns after its line leaves the pool, 8 cycles later on the west
-       pair and 9 on the east pair, so four pools of nine 512-bit lines
-       hold 18,432 flip-flops, which the top's estimate leaves out.
+       and pool lines as its credit loop is long, and four pools of 512-bit
+       lines hold more flip-flops than the top's estimate allows for.
      - medium
-     - Every bank holds 9 response credits and the crossbar keeps 9 lines
-       for each bank, no midway registers on credit returns, and the top's
-       planned size corrected.
+     - The pool sends a line's credit in the cycle after the line is taken
+       and the bank counts it on arrival, so the loop from a lookup at T to
+       the next lookup on its credit is 6 cycles on the west pair and 7 on
+       the east pair. The crossbar keeps 6 and 7 lines and grants a credit
+       for each, with no midway registers on credit returns.
      - the one-bank hit streams of bench ``test=workload`` (figure
-       ``bank_hit_lines_per_kcycle``); the top's
-       synthesis of run 033 (27,617 flip-flops)
+       ``bank_hit_lines_per_kcycle``, 1,000, and 833 and 857 on pools of 5
+       and 6 lines); the top's synthesis of run 034 (47,757 cells against
+       the bar of 48,000)
    * - R7
      - A serial fill handshake of 6 to 8 cycles with one request in flight
        a bank installs only 0.58 fills a cycle.
@@ -158,3 +159,12 @@ test or run that covers it. Bench runs are named as in
      - top sign-off ``power`` and ``ir`` (runs/021); the drop along the pad
        between a bank strap and the nearest top strap is estimated at 0.1%
        and is in neither analysis
+   * - R15
+     - A credit count shorter than its loop caps the invalidation rate: 8
+       link credits on a 10-cycle loop and 4 bank credits on a 5-cycle loop
+       take 4 invalidations in 5 cycles.
+     - medium
+     - The link holds 10 invalidation credits (``INV_CREDITS``) and each
+       bank grants 5, with an invalidation buffer of 5.
+     - bench ``test=bank_invalidations`` (figure
+       ``bank_invalidations_per_kcycle``, 1,000, and 800 before the repair)

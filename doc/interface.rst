@@ -23,7 +23,7 @@ Name                          Value    Meaning
 ``ENTRY_BITS``                5        ``$clog2(PENDING_FILLS)``
 ``FILL_ID_BITS``              7        bank (2 bits) and entry
 ``CLIENT_CREDITS``            8        request credits granted to each client
-``INV_CREDITS``               8        invalidation credits granted to the link
+``INV_CREDITS``               10       invalidation credits granted to the link
 ``SCAN_CHAINS``               105      scan chains at the top's ports
 ``RING_NODE``                 0        node number of the endpoint on the ring
 ============================  =======  ===========================================
@@ -238,7 +238,7 @@ reset discards are not counted.
 =============================================  ======  ==========================
 Bound                                          Cycles  Holds
 =============================================  ======  ==========================
-From an invalidation to its acknowledge        330     under any traffic
+From an invalidation to its acknowledge        370     under any traffic
 From a request to the return of its credit     2,000   while the partners keep up
 =============================================  ======  ==========================
 
@@ -248,10 +248,13 @@ n-th request after a core reset is therefore the (``CLIENT_CREDITS`` + n)-th
 credit pulse after it.
 
 The partners keep up while each client keeps ``CLIENT_CREDITS`` response
-credits granted, the link keeps at least 4 miss credits granted, each partner
-returns every credit within 8 cycles of the transfer that spent it, and every
-fill arrives within 200 cycles of its miss request. No bound on request
-credits can hold without this. A link that holds its fills leaves every entry
+credits granted, the link keeps at least 4 miss credits granted and sends at
+most 8 invalidations in any 10 cycles, each partner returns every credit
+within 8 cycles of the transfer that spent it, and every fill arrives within
+200 cycles of its miss request. No bound on request
+credits can hold without this. In particular, a link that sends an
+invalidation into one bank on every credit takes every issue cycle of that
+bank, since issue takes invalidations before lookups. A link that holds its fills leaves every entry
 of a bank pending, and the bank then grants no request credit. The bound on
 acknowledges needs no such condition, because an invalidation waits only for
 installs and answers, and these stop when the partners stop.
@@ -266,16 +269,16 @@ Cycles  Wait
 12      Registers on its way (port, router slot and send register,
         bank input register and buffer, T, C, bank output register,
         merge slot, port), with two spine registers to spare
-7       The other invalidations of its bank, one issue each
+9       The other invalidations of its bank, one issue each
 192     Installs and answers that the bank holds (32 + 32 + 128)
-28      Lookups while its bank's buffer is empty and the invalidation
+36      Lookups while its bank's buffer is empty and the invalidation
         is still in the router, at most 4 cycles of the credit's way
         back for each invalidation ahead
-56      One install and one answer for each of those lookups
-32      The acknowledge merge, which sends one a cycle with the banks
+72      One install and one answer for each of those lookups
+40      The acknowledge merge, which sends one a cycle with the banks
         in turn, four for each acknowledge of its bank ahead of it and
         for its own
-327     Sum, rounded up to 330
+361     Sum, rounded up to 370
 ======  ===========================================================
 
 Only the work already in the bank counts, because issue takes installs and
@@ -303,9 +306,8 @@ Cycles  Step
 800     Answers (32 + 128). Each client takes at least 8 lines in 10
         cycles, the oldest first, so at least one of the bank's in 5.
 360     Lookups of the 8 buffered and 16 sent requests, with their 48
-        installs and answers, in at least 2 of every 10 cycles. The
-        link's 8 invalidation credits each come back only with an
-        acknowledge, at least 10 registers after its issue.
+        installs and answers, in at least 2 of every 10 cycles, since
+        the link sends at most 8 invalidations in any 10 cycles.
 16      Registers from the port to the bank queue and back
 1,856   Sum, rounded up to 2,000
 ======  ===========================================================

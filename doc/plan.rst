@@ -111,19 +111,27 @@ way.
 Credit                        Count      Held by
 ============================  =========  ==================================
 request                       up to 8    top's bank request queue
-invalidation                  4          top's invalidation router
+invalidation                  5          top's invalidation router
 fill                          4          landing-buffer read scheduler
 miss                          2          bank
-response                      9          bank
+response                      6 or 7     bank
 ============================  =========  ==================================
 
 A lookup or an answer reserves a response credit at T, and the credit comes
-back to the bank after its line has left the crossbar's line pool. This loop
-takes 8 cycles for the west pair and 9 for the east pair, whose responses pass
-the midway register. A bank streams one line a cycle when it holds as many
-response credits as its loop has cycles. Every bank holds 9, because the bank
-is hardened once, and the crossbar keeps a pool of 9 lines for each bank, one
-for each credit.
+back to the bank after its line has left the crossbar's line pool. The pool
+sends the credit in the cycle after the line is taken, and the bank counts it
+in the cycle it arrives at the bank's input register, so the loop takes 6
+cycles for the west pair and 7 for the east pair, whose responses pass the
+midway register. A bank streams one line a cycle when it holds as many
+response credits as its loop has cycles, so the crossbar keeps a pool of 6
+lines for each west bank and 7 for each east bank, and grants one credit for
+each line. The bank's credit counter holds up to 7.
+
+An invalidation credit takes 5 cycles from the bank's grant to the issue that
+returns it, so the bank grants 5 and its invalidation buffer holds 5. The
+link's invalidation credits (``INV_CREDITS``, 10) cover the 10 cycles from an
+invalidation at the port to the next one sent on its credit, after the
+acknowledge.
 
 Units
 ~~~~~
@@ -132,7 +140,7 @@ Units
 Unit                     Content
 =======================  =================================================================
 Request buffer           8 requests, FIFO, written from the input register
-Invalidation buffer      4 invalidations, FIFO
+Invalidation buffer      5 invalidations, FIFO
 Issue                    one operation a cycle, by fixed priority: install, answer,
                          invalidation, lookup
 Tag pipeline             tags in two ``fakeram7_128x64`` (ways 0 and 1, ways 2 and 3),
@@ -247,7 +255,7 @@ Client interface          port registers, an input FIFO of ``CLIENT_CREDITS`` fo
                           each client, the bank hash
 Bank request queues       one for each bank, 8 deep, two writes and one read a cycle,
                           sending while it holds bank request credits
-Response crossbar         a line pool of 9 lines for each bank, read in age order for
+Response crossbar         a line pool for each bank (6 lines west, 7 east), read in age order for
                           each client, one line a cycle to each client, in four
                           128-bit slices
 Link interface            miss queues and a 4-to-1 miss arbiter, invalidation router
@@ -272,17 +280,14 @@ pair.
 Cell count
 ----------
 
-The specification estimates about 120,000 placed cells. The first estimate of
-the top's own logic (16,000 cells) left out the line pools of the response
-crossbar, which hold nine 512-bit lines for each bank (18,432 data flip-flops
-in the four pools). The first synthesis of the top (run 001) had pools of six
-lines and counted 47,010 cells of its own logic, 21,121 of them flip-flops.
-Three more lines in each pool add 6,144 data flip-flops. The top's synthesis
-with pools of nine lines (run 033) counts 54,297 cells of its own, 27,617 of
-them flip-flops, so the corrected plan is 4 x 26,000 + 54,000 = 158,000 logic
-cells, without buffers, clock cells, fill, taps and decaps. The top is over
-its bar of 48,000 synthesized cells (1.5 x 32,000), which comes from the
-estimate that leaves out the pools, and ``signoff/pending`` lists it.
+The specification estimates about 120,000 placed cells, of them about 16,000
+of the top's own, and the top's size bar is 48,000 synthesized cells (1.5 x
+the locked 32,000). The line pools of the response crossbar hold 26 lines of
+512 bits (13,312 data flip-flops), the least that streams one line a cycle
+into each bank: a pool of one line fewer takes 5 lines in 6 cycles on the
+west pair and 6 in 7 on the east pair. The top's synthesis (run 034) counts
+47,757 cells, 22,489 of them flip-flops, so the plan is 4 x 26,000 + 48,000 =
+152,000 logic cells, without buffers, clock cells, fill, taps and decaps.
 
 The placed design of run 028 (commit ``bc3c802``, pools of six lines) counts
 as follows (``scripts/design_cells.py`` on both final DEFs before the ECO).
