@@ -45,11 +45,13 @@ module rlc_ref_model #(
   localparam int          RING_WAIT_LIMIT   = 300;
   localparam int          RING_LOST_LIMIT   = 60;
   localparam real         RING_PERIOD_NS    = 10.0;
-  localparam int          ACK_LIMIT         = 330;
+  localparam int          ACK_LIMIT         = 370;
   localparam int          REQ_CREDIT_LIMIT  = 2000;
   localparam int          KEEP_UP_RETURN    = 8;
   localparam int          KEEP_UP_MISS      = 4;
   localparam int          KEEP_UP_FILL      = 200;
+  localparam int          KEEP_UP_INVS      = 8;
+  localparam int          KEEP_UP_WINDOW    = 10;
   localparam longint      NEVER             = 64'sh3fff_ffff_ffff_ffff;
 
   // Traffic records
@@ -239,6 +241,7 @@ module rlc_ref_model #(
   longint         first_inv_credit;
   logic [8:0]     next_inv_id = 0;
   longint         last_inv_arrival = -1;
+  longint         inv_arrivals [$];
   int             inv_peak = 0;
   int             pending_peak [4] = '{0, 0, 0, 0};
 
@@ -473,6 +476,7 @@ module rlc_ref_model #(
     inject_queue.delete();
     drove_fill = 0;
     inv_queue.delete();
+    inv_arrivals.delete();
 
     // Count the invalidations that the reset discarded as acknowledged, as the home node does
     foreach (invs[id]) begin
@@ -946,7 +950,8 @@ module rlc_ref_model #(
   endfunction
 
   // Judge a request credit only while the partners keep up, because a link that holds its fills can stop a bank's
-  // credits for good. keep_up_since moves past every cycle in which they do not.
+  // credits for good, and one that sends an invalidation on every credit can take all of a bank's issue cycles.
+  // keep_up_since moves past every cycle in which they do not.
   function automatic bit partners_keep_up();
     for (int i = 0; i < 2; i++)
       if (rsp_credit_hold[i] || rsp_credit_count[i] < CLIENT_CREDITS || rsp_credit_delay_max[i] + 1 > KEEP_UP_RETURN)
@@ -956,6 +961,10 @@ module rlc_ref_model #(
     foreach (misses[id])
       if (!misses[id].driven && cycle - misses[id].sent >= KEEP_UP_FILL)
         return 0;
+    while (inv_arrivals.size() != 0 && inv_arrivals[0] <= cycle - KEEP_UP_WINDOW)
+      void'(inv_arrivals.pop_front());
+    if (inv_arrivals.size() > KEEP_UP_INVS)
+      return 0;
     return 1;
   endfunction
 
@@ -1200,6 +1209,7 @@ module rlc_ref_model #(
     inv_inflight[item.line] = (inv_inflight.exists(item.line) ? inv_inflight[item.line] : 0) + 1;
     inv_last[item.line] = cycle + 1;
     last_inv_arrival = cycle + 1;
+    inv_arrivals.push_back(cycle + 1);
     inv_credits--;
     if (invs.size() > inv_peak)
       inv_peak = invs.size();

@@ -1718,6 +1718,7 @@ module rlc_tb;
   task automatic test_bank_invalidations();
     logic [38:0] lines [32];
     longint      acks_start;
+    longint      acks;
     int          rate;
     int          worst;
     int          next;
@@ -1744,11 +1745,11 @@ module rlc_tb;
           acks_start = model.acks_total;
         model.wait_cycles(1);
       end
-      rate = int'((model.acks_total - acks_start) / 4);
+      acks = model.acks_total - acks_start;
+      rate = int'(acks / 4);
+      $display("[%0.1f ns] bank_invalidations: bank %0d, %0d acknowledges in 4000 cycles", $realtime, b, acks);
       model.wait_acks("bank invalidation stream");
       model.wait_idle("bank invalidation stream");
-      $display("[%0.1f ns] bank_invalidations: bank %0d, %0d acknowledges in 4000 cycles", $realtime, b,
-               model.acks_total - acks_start);
       if (rate < 950)
         slow.push_back($sformatf("bank %0d took %0d invalidations per 1000 cycles, below 950", b, rate));
       if (worst < 0 || rate < worst)
