@@ -742,18 +742,25 @@ module rlc_tb;
 
     // Keep every invalidation the link has credit for in one bank, behind its installs and answers
     for (int b = 0; b < 4; b++)
-      invalidations_behind_answers(2'(b));
+      invalidations_behind_answers(2'(b), 0);
+
+    // Hold bank 0's invalidations again five places further on in the router's order queue for the bank. The
+    // bank takes five at once and the other five wait, so over both rounds one waits in each of the ten places.
+    for (int k = 0; k < model.INV_CREDITS / 2; k++)
+      model.invalidate(model.make_line(2'd0, 80 + k, 5580 + k));
+    model.wait_acks("invalidations between the rounds");
+    invalidations_behind_answers(2'd0, 1);
   endtask
 
-  task automatic invalidations_behind_answers(input logic [1:0] bank);
+  task automatic invalidations_behind_answers(input logic [1:0] bank, input int round);
     logic [38:0] merged [4];
     longint      answered;
     int          waited;
 
-    $display("[%0.1f ns] full: bank %0d invalidations behind answers", $realtime, bank);
+    $display("[%0.1f ns] full: bank %0d invalidations behind answers, round %0d", $realtime, bank, round);
     model.hold_fills = 1;
     for (int k = 0; k < 4; k++)
-      merged[k] = model.make_line(bank, 60 + k, 5500 + 8 * bank + k);
+      merged[k] = model.make_line(bank, 60 + k, 5500 + 300 * round + 8 * bank + k);
     for (int r = 0; r < 24; r++)
       for (int k = 0; k < 4; k++)
         model.request((r + k) % 2, merged[k]);
@@ -774,7 +781,8 @@ module rlc_tb;
     end
     model.wait_cycles(8);
     for (int k = 0; k < model.INV_CREDITS; k++)
-      model.invalidate((k % 2 == 0) ? merged[k / 2] : model.make_line(bank, 70 + k, 5540 + 8 * bank + k));
+      model.invalidate((k % 2 == 0 && k < 8) ? merged[k / 2]
+                                             : model.make_line(bank, 70 + k, 5540 + 300 * round + 8 * bank + k));
     model.wait_acks("invalidations behind answers");
     model.wait_idle("answers with invalidations queued");
     $display("[%0.1f ns] full: bank %0d held %0d invalidations at once", $realtime, bank, model.inv_peak);
