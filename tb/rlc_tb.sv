@@ -1675,6 +1675,57 @@ module rlc_tb;
 
     test_bank_hits();
     test_bank_invalidations();
+    for (int c = 0; c < 2; c++)
+      answers_beside_stream(c);
+  endtask
+
+  // Let bank 3 answer a line for one client while the client streams hits from a lower bank, then send requests of
+  // the other client into bank 3. The client's pick must turn to bank 3 between the hits, or its answers fill the
+  // bank's pool, the bank stops, and the other client's request credits stay away past the bound of 2,000 cycles.
+  task automatic answers_beside_stream(input int client);
+    logic [38:0] answered;
+    logic [38:0] resident [16];
+    int          other;
+    int          stream;
+
+    other = 1 - client;
+    stream = client;
+    answered = model.make_line(2'd3, 30, 8700 + client);
+    $display("[%0.1f ns] workload: answers of bank 3 for client %0d beside its hits from bank %0d", $realtime,
+             client, stream);
+    model.line_pool.delete();
+    for (int s = 0; s < 16; s++) begin
+      model.line_pool.push_back(model.make_line(2'(stream), s, 900 + 16 * stream + s));
+      resident[s] = model.make_line(2'd3, s, 948 + s);
+      model.request(client, model.line_pool[s]);
+      model.request(other, resident[s]);
+    end
+    model.wait_idle("lines for the answers beside a stream");
+
+    // Merge twelve requests onto a held fill
+    model.hold_fills = 1;
+    for (int k = 0; k < 12; k++)
+      model.request(client, answered);
+    model.wait_misses(answered, 1, "line answered beside a stream");
+    model.wait_cycles(30);
+
+    // Start the stream, then release the fill
+    model.fresh_percent = 0;
+    model.request_percent[client] = 100;
+    model.request_percent[other] = 0;
+    model.random_traffic = 1;
+    model.wait_cycles(40);
+    model.hold_fills = 0;
+    void'(model.release_fill(answered, model.cycle + 2));
+    model.wait_cycles(40);
+
+    // Ask bank 3 for its resident lines from the other client while the stream goes on
+    for (int k = 0; k < 40; k++)
+      model.request(other, resident[k % 16]);
+    model.wait_cycles(2100);
+    model.random_traffic = 0;
+    model.wait_idle("answers beside a stream");
+    model.expect_misses(answered, 1, "line answered beside a stream");
   endtask
 
   // Stream hits into one bank at a time, first from one client and then from both. The bank takes one lookup a
