@@ -141,9 +141,15 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.hash
 TOP_CLOCK_SKEW = 25
 TOP_ROUTE_SECONDS = 1800
 TOP_ROUTE_CONFIG = flow/rlc_top/route.mk
+# Clock tree leaves
+# Leaf clusters of at most 30 um, and tree cells at most 60 um apart, keep the clock pins' slew under 55 ps at TT,
+# so that the kit update's 10% of wire capacitance leaves them under sign-off's 60 ps. With the tool's defaults one
+# leaf of a pool line's gated clock drove 44 pins over 37 um (62 ps), and one net of the tree ran 237 um to the
+# fill bus's clock gate (72 ps, run 034).
+TOP_CTS_OPTIONS = -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 60
 TOP_ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) \
     WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-    TOP_VIEWS=$(abspath $(TOP_VIEWS)) CTS_ARGS="$(call pnr_cts_args,$(TOP_CLOCK_SKEW))" \
+    TOP_VIEWS=$(abspath $(TOP_VIEWS)) CTS_ARGS="$(call pnr_cts_args,$(TOP_CLOCK_SKEW)) $(TOP_CTS_OPTIONS)" \
     DETAILED_ROUTE_ARGS="$(call pnr_route_args,$(TOP_ROUTE_SECONDS))"
 TOP_CORNERS = slow:SS typical:TT fast:FF
 top_corner_libs = $(subst _SS_,_$(1)_,$(TOP_SLOW_LIBS)) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
@@ -159,7 +165,7 @@ TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TOP_ROUTE_CONFIG) 
     $(BANK_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/cts.hash: $(TOP_RESULTS)/3_place.odb FORCE
-	@STAMP_VALUES="$(TOP_DONT_USE) $(call pnr_cts_args,$(TOP_CLOCK_SKEW))" scripts/stamp.sh $@ $(TOP_CTS_INPUTS)
+	@STAMP_VALUES="$(TOP_DONT_USE) $(call pnr_cts_args,$(TOP_CLOCK_SKEW)) $(TOP_CTS_OPTIONS)" scripts/stamp.sh $@ $(TOP_CTS_INPUTS)
 $(TOP_STAMPS)/grt.hash: $(TOP_RESULTS)/4_cts.odb FORCE
 	@STAMP_VALUES="$(TOP_DONT_USE)" scripts/stamp.sh $@ $(TOP_GRT_INPUTS)
 $(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb FORCE

@@ -64,10 +64,10 @@ namespace eval top {
         $term connect $net
         incr made
         set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
-        insert_buffer -buffer_cell [$master getName] -load_pins $pin \
+        insert_buffer -buffer_cell $::env(TOP_MACRO_CLOCK_LEAF) -load_pins $pin \
             -location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]] \
             -buffer_name macro_clock_buffer_$made -net_name macro_clock_net_$made
-        puts [format "Clock tree: %s on its own %s, fed from %s %.1f um away" [get_full_name $pin] [$master getName] \
+        puts [format "Clock tree: %s on its own %s, fed from %s %.1f um away" [get_full_name $pin] $::env(TOP_MACRO_CLOCK_LEAF) \
             [$net getName] [expr {$best_distance / double($dbu)}]]
     }
 

@@ -15,6 +15,9 @@ export TOP_BANK_CLOCK_LEAF_DELAY = 50
 export TOP_BANK_CLOCK_WIRE_DELAY = 0.1
 export TOP_BANK_CLOCK_REACH = 60
 export TOP_BANK_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+# Each register file clock pin gets a leaf buffer of this size. The smaller leaf buffers of the nearest tree net,
+# up to 36 um away, left a read clock pin at 63.8 ps of slew at TT after the kit update (run 034).
+export TOP_MACRO_CLOCK_LEAF = BUFx12f_ASAP7_75t_R
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
