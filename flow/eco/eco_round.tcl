@@ -134,8 +134,28 @@ dict for {name net} $touched {
 puts "ECO place: $changed cells changed, [dict size $touched] nets routed again"
 
 # Route them again
+# The router stops once its count of violations no longer falls, and a further call goes on from its wires. On the
+# top of run 034 the first call left 76 violations, so it is called again while violations are left and fall.
+proc route_violations {} {
+    set input [open $::env(ECO_DRC_REPORT)]
+    set count [regexp -all -line {^violation type:} [read $input]]
+    close $input
+    return $count
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$::env(DETAILED_ROUTE_ARGS)
+set left [route_violations]
+for {set call 2} {$left > 0 && $call <= 4} {incr call} {
+    puts "ECO route: $left violations left, detailed route call $call"
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) {*}$::env(DETAILED_ROUTE_ARGS)
+    set now [route_violations]
+    if {$now >= $left} {
+        set left $now
+        break
+    }
+    set left $now
+}
+if {$left > 0} { utl::error FLW 997 "ECO route: $left violations left in $::env(ECO_DRC_REPORT)" }
 
 # Fill, connect the supplies and time the result
 filler_placement $::env(ECO_FILL_CELLS)
