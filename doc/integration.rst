@@ -272,9 +272,9 @@ end.
 ===========  ==================  ===========  =============================================
 Chains       Flops               Clock        Length
 ===========  ==================  ===========  =============================================
-0 to 39      the top's own       core_clk     685 or 686 (runs/033)
-40           the ring clock's    ring_clk     175 (runs/033)
-41 to 56     ``u_bank_0``        core_clk     493 or 494 (runs/033), chains 0 to 15 of the bank
+0 to 39      the top's own       core_clk     557 or 558 (runs/034)
+40           the ring clock's    ring_clk     175 (runs/034)
+41 to 56     ``u_bank_0``        core_clk     497 (runs/034), chains 0 to 15 of the bank
 57 to 72     ``u_bank_1``        core_clk     the same
 73 to 88     ``u_bank_2``        core_clk     the same
 89 to 104    ``u_bank_3``        core_clk     the same
