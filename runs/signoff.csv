@@ -1,43 +1,46 @@
 name,figure,value
 rlc_bank,bench_bank_hit_lines_per_kcycle,1000
+rlc_bank,bench_bank_invalidations_per_kcycle,1000
 rlc_bank,bench_fill_installs_per_kcycle,1000
 rlc_bank,bench_hit_latency_cycles,9
-rlc_bank,bench_hit_lines_per_kcycle,1997
-rlc_bank,bench_mixed_fill_installs_per_kcycle,920
-rlc_bank,bench_mixed_hit_lines_per_kcycle,888
-rlc_bank,bench_one_bank_acknowledge_cycles,27
-rlc_bank,bench_one_bank_request_credit_cycles,60
-rlc_bank,cell_area_um2,5497.8
+rlc_bank,bench_hit_lines_per_kcycle,1998
+rlc_bank,bench_mixed_fill_installs_per_kcycle,894
+rlc_bank,bench_mixed_hit_lines_per_kcycle,892
+rlc_bank,bench_one_bank_acknowledge_cycles,20
+rlc_bank,bench_one_bank_request_credit_cycles,58
+rlc_bank,cell_area_um2,5515.13
 rlc_bank,core_area_um2,33592.3
 rlc_bank,die_area_um2,33592.3
 rlc_bank,excepted_endpoints,0
 rlc_bank,exceptions,2
-rlc_bank,hold_slack_ns,0.004829
+rlc_bank,hold_slack_ns,0.007687
 rlc_bank,period_ns,1
-rlc_bank,power_mw,73.3651
-rlc_bank,setup_slack_ns,0.008072
-rlc_bank,synth_cells,25206
-rlc_bank,timed_endpoints,35516
-rlc_bank,wire_length_um,295003
+rlc_bank,power_mw,73.0304
+rlc_bank,setup_slack_ns,0.00621
+rlc_bank,synth_cells,25281
+rlc_bank,timed_endpoints,35718
+rlc_bank,wire_length_um,302280
+rlc_bank_eco,bench_bank_hit_lines_per_kcycle,1000
+rlc_bank_eco,bench_bank_invalidations_per_kcycle,1000
 rlc_bank_eco,bench_fill_installs_per_kcycle,1000
 rlc_bank_eco,bench_hit_latency_cycles,9
-rlc_bank_eco,bench_hit_lines_per_kcycle,1948
-rlc_bank_eco,bench_mixed_fill_installs_per_kcycle,843
-rlc_bank_eco,bench_mixed_hit_lines_per_kcycle,866
-rlc_bank_eco,bench_one_bank_acknowledge_cycles,16
-rlc_bank_eco,bench_one_bank_request_credit_cycles,64
-rlc_bank_eco,cell_area_um2,5506.06
+rlc_bank_eco,bench_hit_lines_per_kcycle,1998
+rlc_bank_eco,bench_mixed_fill_installs_per_kcycle,894
+rlc_bank_eco,bench_mixed_hit_lines_per_kcycle,892
+rlc_bank_eco,bench_one_bank_acknowledge_cycles,20
+rlc_bank_eco,bench_one_bank_request_credit_cycles,58
+rlc_bank_eco,cell_area_um2,5619
 rlc_bank_eco,core_area_um2,33592.3
 rlc_bank_eco,die_area_um2,33592.3
 rlc_bank_eco,excepted_endpoints,0
 rlc_bank_eco,exceptions,2
-rlc_bank_eco,hold_slack_ns,0.005651
+rlc_bank_eco,hold_slack_ns,0.009841
 rlc_bank_eco,period_ns,1
-rlc_bank_eco,power_mw,75.2013
-rlc_bank_eco,setup_slack_ns,0.004371
-rlc_bank_eco,synth_cells,25065
-rlc_bank_eco,timed_endpoints,35512
-rlc_bank_eco,wire_length_um,295316
+rlc_bank_eco,power_mw,73.1207
+rlc_bank_eco,setup_slack_ns,0.003952
+rlc_bank_eco,synth_cells,25281
+rlc_bank_eco,timed_endpoints,35718
+rlc_bank_eco,wire_length_um,303183
 rlc_top,bench_fill_installs_per_kcycle,1000
 rlc_top,bench_hit_latency_cycles,9
 rlc_top,bench_hit_lines_per_kcycle,1948
