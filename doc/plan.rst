@@ -289,28 +289,23 @@ west pair and 6 in 7 on the east pair. The top's synthesis (run 034) counts
 47,757 cells, 22,489 of them flip-flops, so the plan is 4 x 26,000 + 48,000 =
 152,000 logic cells, without buffers, clock cells, fill, taps and decaps.
 
-The placed design of run 028 (commit ``bc3c802``, pools of six lines) counts
-as follows (``scripts/design_cells.py`` on both final DEFs before the ECO).
-Logic holds every standard cell but buffers (``BUF*``, the ``HB*`` delay cells)
-and clock cells (clock gates and the tree's buffers). Fill, tap and decap cells
-are not counted.
+The placed design of run 034 counts as follows (``scripts/design_cells.py``
+on both final DEFs before the ECO). Logic holds every standard cell but
+buffers (``BUF*``, the ``HB*`` delay cells) and clock cells (clock gates and
+the tree's buffers). Fill, tap and decap cells are not counted.
 
 =====================  ========  ==========  ========  =========
 Cells                  One bank  Four banks  Top       Design
 =====================  ========  ==========  ========  =========
-Logic                  25,726    102,904     44,680    147,584
-Buffers                6,966     27,864      46,246    74,110
-Clock cells            522       2,088       1,603     3,691
-Placed standard cells  33,214    132,856     92,529    225,385
+Logic                  26,027    104,108     48,124    152,232
+Buffers                7,312     29,248      48,438    77,686
+Clock cells            512       2,048       1,989     4,037
+Placed standard cells  33,851    135,404     98,551    233,955
 =====================  ========  ==========  ========  =========
 
-After the ECO the bank holds 20 more buffers (225,465 in the design). The
-logic is within 3% of the plan for pools of six lines (151,000). Of the top's
-buffers in run 023 (46,700, on the top before the register files' straps of
-run 027), 17,926 repaired slew on long wires, 17,898 padded hold (9,683 of them
-after the clock tree, most on the shift paths between neighbouring scan flops),
-8,014 came from setup repair, 1,652 buffered the ports and 1,024 tapped the
-fill bus; run 028's were not broken down.
+After the ECO the bank holds 604 more cells from its repair (236,371 in the
+design), and the top's ECO swaps cells alone. The logic is within 0.2% of the
+plan (152,000).
 
 Memories
 --------
