@@ -6,6 +6,29 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Call the router again while violations are left and their count falls
+# The router stops once its count no longer falls, and a further call goes on from its wires. Extraction refuses
+# a layout with shorts, and one trial of run 034 left 31 after the stage's single call.
+proc route_violations {report} {
+    set input [open $report]
+    set count [regexp -all -line {^violation type:} [read $input]]
+    close $input
+    return $count
+}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set left [route_violations $drc_report]
+for {set call 2} {$left > 0 && $call <= 4} {incr call} {
+    puts "Route repair: $left violations left, detailed route call $call"
+    detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)
+    set now [route_violations $drc_report]
+    if {$now >= $left} {
+        set left $now
+        break
+    }
+    set left $now
+}
+if {$left > 0} { utl::error FLW 998 "Route repair: $left violations left in $drc_report" }
+
 # Repair on extracted wires, with the flow's list of barred cells
 # The routing stage does not apply that list itself.
 if {![info exists ::env(DONT_USE_CELLS)]} { utl::error FLW 996 "DONT_USE_CELLS is not set for the routing stage" }
