@@ -15,9 +15,10 @@ export TOP_BANK_CLOCK_LEAF_DELAY = 50
 export TOP_BANK_CLOCK_WIRE_DELAY = 0.1
 export TOP_BANK_CLOCK_REACH = 60
 export TOP_BANK_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
-# Each register file clock pin gets a leaf buffer of this size. The smaller leaf buffers of the nearest tree net,
-# up to 36 um away, left a read clock pin at 63.8 ps of slew at TT after the kit update (run 034).
-export TOP_MACRO_CLOCK_LEAF = BUFx12f_ASAP7_75t_R
+# Each register file clock pin gets a leaf buffer of this size. The BUFx3 leaf of the nearest tree net, 36 um
+# away, left a read clock pin at 63.8 ps of slew at TT after the kit update, and BUFx12f leaves loaded their tree
+# nets so that the fill port's registers came 67 ps after the port registers' mean at SS (run 034).
+export TOP_MACRO_CLOCK_LEAF = BUFx4f_ASAP7_75t_R
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 5
