@@ -160,6 +160,10 @@ $(TOP_ECO_BUILD)/eco_3_clock.odb: $(TOP_ECO_STAMPS)/clock.hash
 	@grep -E "^ECO|violations" $(basename $@).log | tail -8
 
 # Final report, DEF, netlist and GDS, with the ECO bank's GDS merged in
+# The database keeps the frozen bank abstract, and the rounds route against the ECO bank's, so a top wire may lie
+# where the bank's ECO took a shape away. Extraction refuses such a layout (two nets in run 034), so the final
+# report times on global-route estimates. Sign-off extracts against the ECO bank's abstract and checks the merged
+# GDS for shorts.
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.v: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_STAMPS)/final.hash
 	@echo "ECO final: rlc_top"
@@ -167,7 +171,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_STAMPS)/final.hash
 	rm -f $@ $(TOP_ECO_RESULTS)/6_*
 	cp $(TOP_ECO_BUILD)/eco_3_clock.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	@$(TOP_ECO_ORFS) do-finish > $(TOP_ECO_BUILD)/final.log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/final.log; exit 1; }
+	@$(TOP_ECO_ORFS) RCX_RULES= do-finish > $(TOP_ECO_BUILD)/final.log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/final.log; exit 1; }
 	@grep -E "^  Total +[0-9]" $(TOP_ECO_BUILD)/final.log | tail -1
 	@$(TOP_ECO_ORFS) do-gds > $(TOP_ECO_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_ECO_BUILD)/gds.log; exit 1; }
 	@ls -l $@
