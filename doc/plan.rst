@@ -297,14 +297,14 @@ the tree's buffers). Fill, tap and decap cells are not counted.
 =====================  ========  ==========  ========  =========
 Cells                  One bank  Four banks  Top       Design
 =====================  ========  ==========  ========  =========
-Logic                  26,027    104,108     48,124    152,232
-Buffers                7,312     29,248      48,438    77,686
+Logic                  26,027    104,108     48,061    152,169
+Buffers                7,312     29,248      48,851    78,099
 Clock cells            512       2,048       1,989     4,037
-Placed standard cells  33,851    135,404     98,551    233,955
+Placed standard cells  33,851    135,404     98,901    234,305
 =====================  ========  ==========  ========  =========
 
-After the ECO the bank holds 604 more cells from its repair (236,371 in the
-design), and the top's ECO swaps cells alone. The logic is within 0.2% of the
+After the ECO the bank holds 604 more cells from its repair (236,721 in the
+design), and the top's ECO swaps and resizes cells alone. The logic is within 0.2% of the
 plan (152,000).
 
 Memories
