@@ -21,6 +21,9 @@ pnr_route_args = -droute_time_limit $(1) -verbose 1
 # Hook of the top's routing stage: setup and hold repair on extracted wires, with the layout tool's own command
 export TOP_ROUTE_REPAIR_TCL := $(abspath $(TOOLS_DIR))/route_repair.tcl
 
+# Hook of the top's first ECO round: setup repair on the routed wires, with the layout tool's own command
+ECO_ROUTED_REPAIR_TCL := $(abspath $(TOOLS_DIR))/eco_routed_repair.tcl
+
 # Simulation
 SIMULATE = poppy sim
 
