@@ -7,6 +7,9 @@ ECO_HOLD_MARGIN ?= 5
 # The top repairs hold misses only. At 5 ps its hold repair padded every narrow scan input with 6,232 buffers
 # and 1,909 resized cells for a single 6.7 ps miss, which took functional setup at SS from +1.4 to -67 ps.
 TOP_ECO_HOLD_MARGIN ?= -0.001
+# The top's round 1 repairs setup again on its routed wires. The repair on estimated wires left the east banks' scan
+# outputs, 384 um of wire from the west edge, 10.2 ps short in flat timing at SS (run 034).
+TOP_ECO_ROUTED_SETUP_MARGIN ?= 20
 # Shift mode repairs misses only. At the functional margin its hold repair took 593 buffers and 267 resized
 # cells on the spine inputs' paths, which cost 54 ps of functional setup at SS. At a margin of 0 the repair
 # still pads the endpoints that it finds narrow (208 buffers, 36 ps), which a margin just under 0 leaves out.
@@ -113,8 +116,9 @@ $(TOP_ECO_VIEWS)/rlc_bank.lef: $(TOP_ECO_STAMPS)/views.hash
 	@for corner in slow typical fast; do cp $(BANK_ECO_REPORTS)/6_final_clock_$$corner.rpt $(TOP_ECO_VIEWS)/rlc_bank_clock_$$corner.rpt; done
 
 $(TOP_ECO_STAMPS)/func.hash: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_VIEWS)/rlc_bank.lef $(ECO_KIT_FILES) FORCE
-	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)" scripts/stamp.sh $@ \
-	    $(TOP_RESULTS)/6_final.odb $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) $(ECO_KIT_FILES) $(ECO_SCRIPTS) $(TOP_SDC)
+	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_ROUTED_SETUP_MARGIN)" scripts/stamp.sh $@ \
+	    $(TOP_RESULTS)/6_final.odb $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_VIEW_FILES)) $(ECO_KIT_FILES) $(ECO_SCRIPTS) $(TOP_SDC) \
+	    $(ECO_ROUTED_REPAIR_TCL)
 $(TOP_ECO_STAMPS)/shift.hash: $(TOP_ECO_BUILD)/eco_1_func.odb FORCE
 	@STAMP_VALUES="$(TOP_ECO_DONT_USE) $(ECO_SHIFT_HOLD_MARGIN)" scripts/stamp.sh $@ $< $(ECO_SCRIPTS) $(TOP_ECO_SHIFT_SDC)
 $(TOP_ECO_STAMPS)/clock.hash: $(TOP_ECO_BUILD)/eco_2_shift.odb FORCE
@@ -133,7 +137,8 @@ TOP_ECO_ABSTRACT = ECO_ABSTRACT=$(TOP_ECO_VIEWS)/rlc_bank.lef ECO_ABSTRACT_MASTE
 $(TOP_ECO_BUILD)/eco_1_func.odb: $(TOP_ECO_STAMPS)/func.hash
 	@echo "ECO round 1: rlc_top, banned cells and functional mode"
 	@mkdir -p $(@D)
-	@$(TOP_ECO_ABSTRACT) ECO_ABSTRACT_NEAR=0.2 \
+	@$(TOP_ECO_ABSTRACT) ECO_ABSTRACT_NEAR=0.2 ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR_TCL) \
+	ECO_ROUTED_SETUP_MARGIN=$(TOP_ECO_ROUTED_SETUP_MARGIN) \
 	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$@,$(TOP_SDC),1,setup hold,$(call top_eco_libs,SS,slow),$(call top_eco_libs,FF,fast),$(TOP_ECO_DONT_USE),$(TOP_ECO_HOLD_MARGIN))
 
 # Round 2: hold in shift mode

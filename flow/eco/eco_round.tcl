@@ -157,6 +157,12 @@ for {set call 2} {$left > 0 && $call <= 4} {incr call} {
 }
 if {$left > 0} { utl::error FLW 997 "ECO route: $left violations left in $::env(ECO_DRC_REPORT)" }
 
+# Repair setup again on the routed wires, where the round asks for it
+# The kit update's wire capacitance weighs most on long wires, which the repair on estimated wires leaves short.
+if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) ne ""} {
+    source $::env(ECO_ROUTED_REPAIR)
+}
+
 # Fill, connect the supplies and time the result
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
