@@ -431,7 +431,8 @@ target at another build, such as the frozen one, without editing it:
    * - ``HANDOFF_ECO_SCRIPTS``
      - ``scripts/kit_update.py``, ``flow/kit.mk``, ``flow/eco.mk``,
        ``flow/eco/eco_round.tcl``, ``flow/eco/abstract_update.tcl``,
-       ``flow/eco/clock_sinks.tcl``
+       ``flow/eco/clock_sinks.tcl`` and the routed repair hook that the
+       top's first round sources (``tools/``)
      - files copied into ``eco/``
 
 The ECO changes the bank, so its views are written again from the ECO's

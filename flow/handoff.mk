@@ -32,7 +32,7 @@ HANDOFF_TOP_SPEF_DIR ?= $(TOP_ECO_SIGNOFF)/parasitics
 
 # The kit update and the ECO
 HANDOFF_ECO_SCRIPTS ?= scripts/kit_update.py flow/kit.mk flow/eco.mk flow/eco/eco_round.tcl flow/eco/abstract_update.tcl \
-    flow/eco/clock_sinks.tcl
+    flow/eco/clock_sinks.tcl $(ECO_ROUTED_REPAIR_TCL)
 
 HANDOFF_CORNERS = slow:SS typical:TT fast:FF
 HANDOFF_MODES = func shift
