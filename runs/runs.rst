@@ -35,6 +35,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 031    four PASS, two by hand     +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 032    release 1.0, one go        +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 033    top routed (RTL repair)    -18.0 ps (sign-off)  --       +5.6 ps              501 over derating    0 / not run  190,023 um2 die
+034    both levels and ECO        +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    not run / 0  190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -66,6 +67,7 @@ Records:
 * `031-make-signoff.rst`_
 * `032-release-run.rst`_
 * `033-rtl-repair-layout.rst`_
+* `034-credits-pools-layout.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -94,3 +96,4 @@ Records:
 .. _031-make-signoff.rst: 031-make-signoff.rst
 .. _032-release-run.rst: 032-release-run.rst
 .. _033-rtl-repair-layout.rst: 033-rtl-repair-layout.rst
+.. _034-credits-pools-layout.rst: 034-credits-pools-layout.rst
