@@ -303,8 +303,8 @@ Clock cells            512       2,048       1,989     4,037
 Placed standard cells  33,851    135,404     98,901    234,305
 =====================  ========  ==========  ========  =========
 
-After the ECO the bank holds 604 more cells from its repair (236,721 in the
-design), and the top's ECO swaps and resizes cells alone. The logic is within 0.2% of the
+After the ECO the bank holds 604 more cells from its repair and the top 6 more
+(236,727 in the design). The logic is within 0.2% of the
 plan (152,000).
 
 Memories
