@@ -15,11 +15,12 @@ The behaviour at the ports is in :doc:`interface`, and the floorplan and its
 derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
-This guide describes release 1.0, commit ``d31166e``. At that commit
-``make signoff`` ran in one go from an empty build folder (run 032): the
-bank and the top sign off before the kit-update ECO and, with the release
-bars, after it (SIGNOFF PASS), and the project's own checks pass. See `What
-was not checked`_.
+This guide describes the design of run 034 (layouts of commit ``8827374``).
+Both bank configurations sign off, both tops pass every sign-off check but
+the DRC deck, and the project's own checks pass, each in runs of their own.
+No ``make signoff`` has run on it from an empty build folder, and the last
+build signed off that way is release 1.0 (commit ``d31166e``, run 032), whose
+hand-off is described below. See `What was not checked`_.
 
 Clocks
 ------
