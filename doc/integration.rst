@@ -150,7 +150,7 @@ between M4 and M6, each 0.5 um long.
 =====  ========================================================================  =========
 Edge   Port groups, in order                                                     Layers
 =====  ========================================================================  =========
-West   from south to north: the scan chains of the south banks (89 to 104,      M4, M6
+West   from south to north: the scan chains of the south banks (89 to 104,       M4, M6
        then 57 to 72), client 1, the top's own chains 0 to 40 and ``scan_en``,
        the ring (``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``),
        client 0, the scan chains of the north banks (41 to 56, then 73 to 88)

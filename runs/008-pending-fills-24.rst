@@ -20,15 +20,15 @@ uses 96 of its 128 rows.
 The testbench passed every run at 24 (``make bench``), with the same figures
 as at 28:
 
-===============================  =====  =====
-Figure                           28     24
-===============================  =====  =====
-``hit_latency_cycles``           9      9
-``hit_lines_per_kcycle``         1964   1964
-``fill_installs_per_kcycle``     1000   1000
-``mixed_hit_lines_per_kcycle``   857    866
-``mixed_fill_installs_per_kcycle``  874    843
-===============================  =====  =====
+====================================  =====  =====
+Figure                                28     24
+====================================  =====  =====
+``hit_latency_cycles``                9      9
+``hit_lines_per_kcycle``              1964   1964
+``fill_installs_per_kcycle``          1000   1000
+``mixed_hit_lines_per_kcycle``        857    866
+``mixed_fill_installs_per_kcycle``    874    843
+====================================  =====  =====
 
 The workload returns each fill 64 cycles after its miss request, so about
 20 entries a bank are pending at 950 installs per 1,000 cycles, within 24.

@@ -10,18 +10,18 @@ minutes.
 Two items were open after run 012, and both were closed without a change to
 the bank's layout:
 
-===========  ========================================  ==========================================
-Check        Cause                                     Fix
-===========  ========================================  ==========================================
-structure    ``fill_notice_valid`` is read only by     Listed under ``[[allow]]`` in
-             the assertion that checks the two-cycle   ``signoff/rlc_bank.toml`` with that reason
+===========  ==========================================  ==========================================
+Check        Cause                                       Fix
+===========  ==========================================  ==========================================
+structure    ``fill_notice_valid`` is read only by       Listed under ``[[allow]]`` in
+             the assertion that checks the two-cycle     ``signoff/rlc_bank.toml`` with that reason
              lead of the notice, so synthesis drops it
-gatesim      From all-ones and random starts, the      The top's reset stages and spine registers
-             top's reset stages started released, and  clear with the reset pin (commit 4edc6e8),
-             the assertions of the top and the bank    and each unit's assertions wait for its
-             judged the random state before the reset  reset (commits 1edb6a9 and 0e74876)
+gatesim      From all-ones and random starts, the        The top's reset stages and spine registers
+             top's reset stages started released, and    clear with the reset pin (commit 4edc6e8),
+             the assertions of the top and the bank      and each unit's assertions wait for its
+             judged the random state before the reset    reset (commits 1edb6a9 and 0e74876)
              had acted
-===========  ========================================  ==========================================
+===========  ==========================================  ==========================================
 
 The assertion changes alter no logic, so the final netlist of run 012 still
 matches the RTL (``rtl`` and ``equiv`` pass). The gate-level runs pass in 22

@@ -80,7 +80,7 @@ Commit 2415354, pad pins whole                               9.29%     8.58%    
 Pad pins in pieces, slices on the straps (4ae5e99)           5.13%     4.01%     register files
 M8 mesh at 6 um with 2.0 um straps (a11ae44)                 3.19%     2.69%     register files
 Landing row centred on the VDD bump at x = 425 um (3421a42)  2.27%     2.53%     register files
-M7 straps of each net every 5.376 um                         1.61%  1.81%  register files
+M7 straps of each net every 5.376 um                         1.61%     1.81%     register files
 ===========================================================  ========  ========  ==========================
 
 The last VDD bump column lies at x = 475 um, since a bump at 525 um would
