@@ -36,6 +36,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 032    release 1.0, one go        +4.4 / +18.6 ps      0        +5.7 / +5.6 ps       0 over the tracks    0 / 0        unchanged outlines
 033    top routed (RTL repair)    -18.0 ps (sign-off)  --       +5.6 ps              501 over derating    0 / not run  190,023 um2 die
 034    both levels and ECO        +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    not run / 0  190,023 um2 die
+035    make signoff (four PASS)   +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    0 / 0        190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -68,6 +69,7 @@ Records:
 * `032-release-run.rst`_
 * `033-rtl-repair-layout.rst`_
 * `034-credits-pools-layout.rst`_
+* `035-make-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -97,3 +99,4 @@ Records:
 .. _032-release-run.rst: 032-release-run.rst
 .. _033-rtl-repair-layout.rst: 033-rtl-repair-layout.rst
 .. _034-credits-pools-layout.rst: 034-credits-pools-layout.rst
+.. _035-make-signoff.rst: 035-make-signoff.rst
