@@ -15,12 +15,11 @@ The behaviour at the ports is in :doc:`interface`, and the floorplan and its
 derivation in :doc:`plan`. This guide gives what you need to place and time
 the block in the chip, and what the hand-off contains.
 
-This guide describes the design of run 034 (layouts of commit ``8827374``).
-Both bank configurations sign off, both tops pass every sign-off check but
-the DRC deck, and the project's own checks pass, each in runs of their own.
-No ``make signoff`` has run on it from an empty build folder, and the last
-build signed off that way is release 1.0 (commit ``d31166e``, run 032), whose
-hand-off is described below. See `What was not checked`_.
+This guide describes the design of run 034. One ``make signoff`` from an
+empty build folder (run 035, commit ``ec0321f``) signed off all four
+configurations, the bank and the top before and after the kit-update ECO,
+and passed every check of the project's own; its hand-off is described
+below. See `What was not checked`_.
 
 Clocks
 ------
@@ -460,8 +459,8 @@ signoff`` runs.
 What was not checked
 --------------------
 
-* The hand-off of release 1.0 is ``make handoff`` on run 032's build at
-  commit ``d31166e``. It ran once the top ECO's sign-off run had passed,
+* The hand-off is ``make handoff`` on run 035's build at commit
+  ``ec0321f``. It ran once the top ECO's sign-off run had passed,
   while ``rlc_top``'s run, whose files it does not read, went on.
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
@@ -475,7 +474,7 @@ What was not checked
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
-  ``make signoff`` runs those checks, and ran them in run 032.
+  ``make signoff`` runs those checks, and ran them in run 035.
 * The drop along a bank pad between a bank strap and the nearest top strap
   is estimated at 0.1% and is in neither level's analysis
   (``doc/design_review.rst``, R14).
