@@ -159,6 +159,10 @@ Seen-to-fail cases
 ``make signoff-check-tests`` ran on this build from 01:21 to 01:24, beside
 the top ECO's release run, and passed 16 of 16 cases.
 
+``.ci/run`` passed in a clean clone of commit ``c2c656f``, which adds this
+record and the documents to ``ec0321f``, with an empty HOME (01:55 to 02:06,
+10 min 48 s).
+
 Not checked
 -----------
 
