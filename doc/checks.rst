@@ -6,8 +6,9 @@ its abstract and timing views, so the command sees neither the paths that
 cross the bank boundary with the bank's own wires nor the design as a whole.
 The project's own checks cover what it leaves out: timing across the
 hierarchy, the Vt mix of each level and of the design, the floorplan rules of
-the plan, the reserved M6 tracks, the clock at the bank boundary, and the
-gate-level scan shift and four-state runs.
+the plan, the reserved M6 tracks, the clock at the bank boundary, the
+gate-level scan shift and four-state runs, and the spacing of every via cut
+over the whole GDS of each level.
 
 Running the checks
 ------------------
@@ -89,6 +90,10 @@ Key                        Judges                                               
 ``eco_changed_top``
 ``eco_macros_bank``,       macros, outline and pins of the ECO against the frozen       no difference                       requirements, section 11
 ``eco_macros_top``         layout
+``via_spacing_bank``,      every gap between two cuts of one via layer, V1 to V9, in    V4 and V5 33 nm, V6 and V7 45 nm,   ASAP7 design rules, V4.S.1-2-3 to
+``via_spacing_top``,       all directions, over the whole final GDS of each level       V8 and V9 57 nm; V1 to V3 18 nm     V9.S.1-2 and V1.S.1 to V3.S.1
+``eco_via_spacing_bank``,  before and after the ECO (the top's GDS holds its four
+``eco_via_spacing_top``    banks)
 =========================  ===========================================================  ==================================  ======================================
 
 Flat timing
@@ -134,6 +139,22 @@ keeps its port budgets on the assumption that a port register lies at most
 30 ps from the mean clock edge, so every bank must lie within 30 ps of the
 spine registers at every corner.
 
+Via spacing
+~~~~~~~~~~~
+
+The sign-off command runs the kit's deck on some windows of a large die (382
+of the top's 1,908 in run 035), and its deck misses some gaps between cuts at their
+short edges. The check ``scripts/checks/via_spacing.py`` reads the whole GDS
+with KLayout, takes the cuts of each via layer through the hierarchy, and
+measures every gap under the layer's bound in the Euclidean metric, so that a
+gap between two short facing edges or two corners counts as one between long
+edges. Each gap is one marker, with its place and size, in
+``build/checks/verdicts/KEY.txt``. V1 to V3 are held only to their smallest
+bound, 18 nm, which any closer pair breaks whatever its alignment. Their
+bounds for unaligned cuts and for cuts with and without end caps (27, 23 and
+30 nm) are not measured here; they are left to the sign-off command's deck.
+The check takes about 40 seconds on the top and 6 on the bank.
+
 Seen to fail
 ------------
 
@@ -165,6 +186,8 @@ Case                               Faulty input                                 
 ``check_reserved_top_probe``       one VSS wire of the top on a bank's reserved track           one shape on a reserved track
 ``check_bank_clock_shifted``       the bank's clock reports with 100 ps more insertion          every bank at every corner, +91.0
                                                                                                 to +128.5 ps
+``check_via_spacing_gap``          the bank's GDS with one V4 cut 32 nm above another, short    two V4 gaps under 33 nm, 32.0 nm
+                                   edges facing, and one 22 nm off another's corner in x and y  and 31.1 nm
 ``check_runner_summary``           a check that crashes after its PASS line, one without a      each judged FAIL, the pending one
                                    verdict line, one that did not run, and a pending row        OPEN
                                    under a passing check

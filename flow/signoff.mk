@@ -21,15 +21,20 @@ CHECK_BANK_CLOCK_DIR ?= $(BANK_REPORTS)
 CHECK_TOP_SPEF_DIR ?= $(TOP_SIGNOFF)/parasitics
 CHECK_BANK_LEF = $(TOP_VIEWS)/rlc_bank.lef
 CHECK_TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
+CHECK_BANK_GDS ?= $(BANK_RESULTS)/6_final.gds
+CHECK_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+CHECK_BANK_ECO_GDS ?= $(BANK_ECO_RESULTS)/6_final.gds
+CHECK_TOP_ECO_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
 
 # Check keys, as in signoff/pending
 FLAT_KEYS = flat_timing_ss_func flat_timing_ff_func flat_timing_ss_shift flat_timing_ff_shift
 LAYOUT_KEYS = slvt_share_bank slvt_share_top slvt_share_design bank_utilization bank_aspect channel_width \
     pin_sides_bank pin_sides_top reserved_tracks_bank reserved_tracks_top routing_layers_bank routing_layers_top \
-    bank_clock_boundary
+    bank_clock_boundary via_spacing_bank via_spacing_top
 GATE_KEYS = gate_scan_shift gate_four_state
 ECO_FLAT_KEYS = eco_flat_timing_ss_func eco_flat_timing_ff_func eco_flat_timing_ss_shift eco_flat_timing_ff_shift
-ECO_KEYS = eco_banned_bank eco_banned_top eco_changed_bank eco_changed_top eco_macros_bank eco_macros_top $(ECO_FLAT_KEYS)
+ECO_KEYS = eco_banned_bank eco_banned_top eco_changed_bank eco_changed_top eco_macros_bank eco_macros_top $(ECO_FLAT_KEYS) \
+    eco_via_spacing_bank eco_via_spacing_top
 SIGNOFF_KEYS = $(FLAT_KEYS) $(LAYOUT_KEYS) $(GATE_KEYS) $(ECO_KEYS)
 BANK_ECO_SIGNOFF = build/signoff/rlc_bank_eco
 TOP_ECO_SIGNOFF = build/signoff/rlc_top_eco
@@ -39,7 +44,7 @@ FLAT_BANK_KEYS = flat_bank_ss_func flat_bank_ff_func flat_bank_ss_shift flat_ban
 SIGNOFF_CHECK_CASES = signoff_memory_gate check_runner_summary check_flat_timing_slack check_flat_timing_parasitics check_slvt_share_swap \
     check_bank_outline check_pin_sides_bank_moved check_routing_layers_bank_m7 check_reserved_bank_probe \
     check_flat_timing_top_tight check_slvt_share_top_swap check_pin_sides_top_moved check_channel_width_wider \
-    check_routing_layers_top_m8 check_reserved_top_probe check_bank_clock_shifted
+    check_routing_layers_top_m8 check_reserved_top_probe check_bank_clock_shifted check_via_spacing_gap
 
 .PHONY: signoff signoff-checks signoff-check-tests $(addprefix check-,$(SIGNOFF_KEYS) $(FLAT_BANK_KEYS)) bank-clock-boundary
 
@@ -214,6 +219,23 @@ check-reserved_tracks_bank:
 
 check-reserved_tracks_top:
 	@$(RUN_CHECK) reserved_tracks_top env LAYOUT_DB=$(CHECK_TOP_DB) $(CHECK_PNR) flow/rlc_top/check_reserved.tcl
+
+# Via spacing over the whole GDS of each level, before and after the ECO
+# The sign-off command's deck reads some windows of a large die, and misses some gaps at short edges; this measures
+# every gap between two cuts of each via layer in all directions (scripts/checks/via_spacing.py).
+VIA_SPACING = python3 scripts/checks/via_spacing.py --threads $(CHECK_THREADS)
+check-via_spacing_bank:
+	@$(RUN_CHECK) via_spacing_bank $(VIA_SPACING) --key via_spacing_bank --gds $(CHECK_BANK_GDS) \
+	    --markers $(CHECK_VERDICTS)/via_spacing_bank.txt
+check-via_spacing_top:
+	@$(RUN_CHECK) via_spacing_top $(VIA_SPACING) --key via_spacing_top --gds $(CHECK_TOP_GDS) \
+	    --markers $(CHECK_VERDICTS)/via_spacing_top.txt
+check-eco_via_spacing_bank:
+	@$(RUN_CHECK) eco_via_spacing_bank $(VIA_SPACING) --key eco_via_spacing_bank --gds $(CHECK_BANK_ECO_GDS) \
+	    --markers $(CHECK_VERDICTS)/eco_via_spacing_bank.txt
+check-eco_via_spacing_top:
+	@$(RUN_CHECK) eco_via_spacing_top $(VIA_SPACING) --key eco_via_spacing_top --gds $(CHECK_TOP_ECO_GDS) \
+	    --markers $(CHECK_VERDICTS)/eco_via_spacing_top.txt
 
 # Clock at the bank boundary
 check-bank_clock_boundary:
