@@ -139,6 +139,73 @@ foreach name {M4 M5} {
     puts "Bank abstract: [llength $boxes] $name obstruction boxes, the port edges opened to the bank's own shapes"
 }
 
+# Block the bank's own via cuts along the port edges
+# Above the edge bands the top's router sees the bank's M4 and M5 shapes but none of its cuts, and a top via
+# dropped onto a pin's end stood 24 nm from the bank's V4 on that pin, under the 33 nm of V4.S.1-2-3. Each cut of
+# V3 to V5 within the band and one cut spacing past it is an obstruction on its own layer, so that the router keeps
+# its cut spacing to it.
+set cut_reach [expr {$band + round(0.1 * $dbu)}]
+set cut_layers {}
+array set cut_boxes {}
+foreach name {V3 V4 V5} {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { utl::error FLW 956 "the technology has no layer $name" }
+    lappend cut_layers $layer
+    set cut_boxes($name) {}
+}
+proc keep_cut {name x0 y0 x1 y1} {
+    global cut_boxes cut_reach die
+    if {$y0 >= $cut_reach && $y1 <= [$die yMax] - $cut_reach} return
+    lappend cut_boxes($name) [list $x0 $y0 $x1 $y1]
+}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {![$shape isVia]} continue
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] via_x via_y
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[lsearch -exact $cut_layers $layer] < 0} continue
+                keep_cut [$layer getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+                    [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            foreach part [$box getViaBoxes] {
+                set layer [$part getTechLayer]
+                if {[lsearch -exact $cut_layers $layer] < 0} continue
+                keep_cut [$layer getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]
+            }
+        }
+    }
+}
+set lines {}
+set cut_count 0
+foreach name {V3 V4 V5} {
+    if {[llength $cut_boxes($name)] == 0} continue
+    lappend lines "    LAYER $name ;"
+    foreach box [lsort -unique $cut_boxes($name)] {
+        lassign $box x0 y0 x1 y1
+        lappend lines [format "     RECT  %s %s %s %s ;" [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        incr cut_count
+    }
+}
+if {$cut_count == 0} { utl::error FLW 957 "no via cuts of the bank along its port edges" }
+set close "\n  END\nEND rlc_bank\n"
+if {[regsub $close $text "\n[join $lines \n]&" text] != 1} {
+    utl::error FLW 958 "the abstract has no single end of its obstructions"
+}
+puts "Bank abstract: $cut_count via cuts of V3 to V5 along the port edges blocked"
+
 # Add the own-net shapes over each pin to its port, as far as they run on unbroken from the pin
 # A piece beyond a break joins the pin's wire through another layer inside the bank, and stays under the bank's
 # obstruction: as part of the pin, the top's router reached rsp_data[251] of each south bank there, 12 um into the
