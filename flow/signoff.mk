@@ -79,6 +79,9 @@ SIGNOFF_RECORD ?=
 # open and the figures must match runs/signoff.csv (SIGNOFF_RELEASE= leaves the bars out while work is open). A
 # release can't record, so a run with SIGNOFF_RECORD set leaves the bars out (run 029).
 SIGNOFF_RELEASE ?= --release
+# The sign-off command's deck reads some windows of a large die, drawn by its seed: SIGNOFF_SEED=N draws others
+SIGNOFF_SEED ?=
+signoff_seed = $(if $(SIGNOFF_SEED),--seed $(SIGNOFF_SEED))
 SIGNOFF_RELEASED = rlc_bank_eco rlc_top_eco
 signoff_bars = $(if $(SIGNOFF_RECORD),,$(if $(filter $(1),$(SIGNOFF_RELEASED)),$(SIGNOFF_RELEASE)))
 SIGNOFF_ORDER = rlc_bank rlc_bank_eco rlc_top rlc_top_eco
@@ -105,7 +108,7 @@ $(addprefix signoff-run-,$(SIGNOFF_ORDER)): signoff-run-%:
 	@mkdir -p build/signoff
 	@$(call signoff_gate,$*)
 	@echo "signoff: $* started $$(date +%H:%M)"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(call signoff_bars,$*) > build/signoff/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(call signoff_bars,$*) $(signoff_seed) > build/signoff/$*.log 2>&1; \
 	    status=$$?; tail -1 build/signoff/$*.log; echo "signoff: $* ended $$(date +%H:%M), exit $$status"
 
 # Flat timing at one corner and mode
