@@ -180,6 +180,13 @@ pin with its name, edge, layer and centre in um. South and north edges run
 west to east, east and west edges south to north. Supply pins are left out of
 them, and are in the bank abstract.
 
+Within 1.1 um of its port edge the abstract gives the bank's own M4 and M5
+shapes as they are, and each of its V3, V4 and V5 cuts as an obstruction on
+its cut layer, so that the router keeps the cut spacing to them. Some pins
+carry a V4 of the bank 0.62 um from the edge, and a top via dropped next to
+it without that obstruction stood 32 nm from it, under the 33 nm of rule
+V4.S.1-2-3. If you route to the bank from another view, keep that spacing.
+
 Power
 -----
 
@@ -313,7 +320,8 @@ stage that makes the file first.
      - Content
      - Made by
    * - ``rlc_bank/rlc_bank.lef``
-     - abstract, with the reserved M6 tracks open and the supply pads in 2.688 um pieces
+     - abstract, with the reserved M6 tracks open, the supply pads in 2.688 um pieces and the
+       bank's cuts along its port edge as obstructions
      - ``make bank-eco-views``, from the ECO bank's final database
    * - ``rlc_bank/rlc_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views, functional mode, on the kit update's RC
@@ -470,7 +478,11 @@ What was not checked
   no LVS deck, and took the SRAMs as their LEF pins (runs/013).
 * The DRC deck ran on a sample of windows, 68 of 338 at the bank (runs/013)
   and 382 of 1,908 at the top (runs/021). Markers in rules that the kit's own
-  blocks break too are not judged.
+  blocks break too are not judged. Its deck also misses some gaps between via
+  cuts at their short edges. The project's own checks ``via_spacing_bank``,
+  ``via_spacing_top`` and their ``eco_`` keys measure every gap between two
+  cuts of V1 to V9 over the whole GDS of both levels (``doc/checks.rst``);
+  other rules are judged only in the sampled windows.
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
