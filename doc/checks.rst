@@ -142,9 +142,9 @@ spine registers at every corner.
 Via spacing
 ~~~~~~~~~~~
 
-The sign-off command runs the kit's deck on some windows of a large die (382
-of the top's 1,908 in run 035), and its deck misses some gaps between cuts at their
-short edges. The check ``scripts/checks/via_spacing.py`` reads the whole GDS
+The sign-off command runs the kit's deck on some windows of a large die
+(382 of the top's 1,908 in run 035), and its deck misses some gaps between
+cuts at their short edges. The check ``scripts/checks/via_spacing.py`` reads the whole GDS
 with KLayout, takes the cuts of each via layer through the hierarchy, and
 measures every gap under the layer's bound in the Euclidean metric, so that a
 gap between two short facing edges or two corners counts as one between long
