@@ -37,6 +37,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 033    top routed (RTL repair)    -18.0 ps (sign-off)  --       +5.6 ps              501 over derating    0 / not run  190,023 um2 die
 034    both levels and ECO        +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    not run / 0  190,023 um2 die
 035    make signoff (four PASS)   +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    0 / 0        190,023 um2 die
+036    via fix, make signoff      +46.1 / +30.9 ps     0        +6.0 / +5.0 ps       0 over the tracks    0 / 0        190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -70,6 +71,7 @@ Records:
 * `033-rtl-repair-layout.rst`_
 * `034-credits-pools-layout.rst`_
 * `035-make-signoff.rst`_
+* `036-via-spacing-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -100,3 +102,4 @@ Records:
 .. _033-rtl-repair-layout.rst: 033-rtl-repair-layout.rst
 .. _034-credits-pools-layout.rst: 034-credits-pools-layout.rst
 .. _035-make-signoff.rst: 035-make-signoff.rst
+.. _036-via-spacing-signoff.rst: 036-via-spacing-signoff.rst
