@@ -17,10 +17,11 @@ the block in the chip, and what the hand-off contains.
 
 This guide describes the design of run 034, with the top routed again in
 run 036 against a bank abstract that blocks the bank's cuts along its port
-edge. One ``make signoff`` from an empty build folder (run 036, commit
-``8dbe52e``) signed off all four configurations, the bank and the top before and after the kit-update ECO,
-and passed every check of the project's own; its hand-off is described
-below. See `What was not checked`_.
+edge. One ``make signoff`` from an empty build folder (run 037, commit
+``80ad778``, whose flow files are those of run 036's ``8dbe52e``) signed off
+all four configurations, the bank and the top before and after the
+kit-update ECO, the post-ECO ones with the release bars, and passed every
+check of the project's own; its hand-off is described below. See `What was not checked`_.
 
 Clocks
 ------
@@ -468,8 +469,8 @@ signoff`` runs.
 What was not checked
 --------------------
 
-* The hand-off is ``make handoff`` on run 036's build at commit
-  ``9582282``, whose flow files are those of ``8dbe52e``. It ran after
+* The hand-off is ``make handoff`` on run 037's build at commit
+  ``80ad778``, whose flow files are those of ``8dbe52e``. It ran after
   ``make signoff`` had ended.
 * The SRAMs and register files have typical Liberty views only, so timing
   through them is an estimate with a 10% derate each way.
@@ -487,7 +488,7 @@ What was not checked
 * The top's sign-off reads the bank through its abstract and timing views.
   Flat timing across the hierarchy is a check of the project's own
   (``doc/checks.rst``), and it does not judge slew, capacitance or fanout.
-  ``make signoff`` runs those checks, and ran them in run 036.
+  ``make signoff`` runs those checks, and ran them in runs 036 and 037.
 * The drop along a bank pad between a bank strap and the nearest top strap
   is estimated at 0.1% and is in neither level's analysis
   (``doc/design_review.rst``, R14).

@@ -38,6 +38,7 @@ Run    Stage reached              WNS                  TNS      Hold            
 034    both levels and ECO        +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    not run / 0  190,023 um2 die
 035    make signoff (four PASS)   +44.9 / +32.9 ps     0        +6.0 / +3.6 ps       0 over the tracks    0 / 0        190,023 um2 die
 036    via fix, make signoff      +46.1 / +30.9 ps     0        +6.0 / +5.0 ps       0 over the tracks    0 / 0        190,023 um2 die
+037    make signoff, release      +46.1 / +30.9 ps     0        +6.0 / +5.0 ps       0 over the tracks    0 / 0        190,023 um2 die
 =====  =========================  ===================  =======  ===================  ===================  ===========  =====================
 
 Records:
@@ -72,6 +73,7 @@ Records:
 * `034-credits-pools-layout.rst`_
 * `035-make-signoff.rst`_
 * `036-via-spacing-signoff.rst`_
+* `037-release-signoff.rst`_
 
 .. _001-bank-sizing.rst: 001-bank-sizing.rst
 .. _002-bank-synthesis.rst: 002-bank-synthesis.rst
@@ -103,3 +105,4 @@ Records:
 .. _034-credits-pools-layout.rst: 034-credits-pools-layout.rst
 .. _035-make-signoff.rst: 035-make-signoff.rst
 .. _036-via-spacing-signoff.rst: 036-via-spacing-signoff.rst
+.. _037-release-signoff.rst: 037-release-signoff.rst
